@@ -1,0 +1,686 @@
+Dot-ID decoder specification
+============================
+
+The dot-ID decoder is the decoder stage of the depth processor. It labels each
+centroided camera dot with the ID of the projector dot that produced it. Dots
+are rectified by an affine transform and binned into 32 epipolar rows, held in
+a sliding band of eight rows, given a constellation of four neighbour offsets,
+scored against up to 16 projector dots of their row, and relaxed against their
+neighbours before they leave for triangulation.
+
+The block is one flat level, ``dot_id_decoder``, on sky130hd. It runs at
+80 MHz (core_clk) with a register port on its own 20 MHz clock (reg_clk). It
+holds ten sky130_sram_1kbyte_1rw1r_32x256_8 macros: eight for the pattern table
+and two for the dot store. No other memory shape is used. The ports and
+registers are specified in the interface document (Dot-ID decoder interface).
+
+This document is the reference for the RTL, the reference model in ``model/``
+and the testbench. Where it gives a formula, the RTL and the model compute
+exactly that formula.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Camera x and y at the input
+     - unsigned 16 bits, 12.4 pixels
+   * - Rectified x and y (``xr``, ``yr``)
+     - signed 21 bits, 16.4 pixels before the range check
+   * - Stored x (``xs``)
+     - unsigned 13 bits, 12.1 pixels, ``xr[15:3]``
+   * - Projector x in the pattern table (``xp``)
+     - unsigned 16 bits, 12.4 pixels
+   * - Disparity ``d``
+     - signed, 12.4 pixels, ``{xs, 3'b000} - xp``
+   * - Neighbour offsets
+     - unsigned 8 bits, whole pixels, 255 when there is no neighbour
+   * - Matching score
+     - unsigned 10 bits, sum of four absolute offset differences
+   * - Confidence
+     - unsigned 4 bits, 0 means unlabelled
+
+Pipeline
+--------
+
+Data moves west to east through the units below. Every unit is one module in
+one file. Rates are for the sustained workload with eight scoring lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (module)
+     - Function
+     - Rate
+   * - ``dot_ingress``
+     - Skid buffer and 16-entry FIFO on the dot input
+     - 1 dot per cycle
+   * - ``rectifier``
+     - Affine map with six signed coefficients, frame-boundary commit of the
+       shadow registers
+     - 1 dot per cycle
+   * - ``row_binner``
+     - Range check, row, column and stored x, frame-end token
+     - 1 dot per cycle
+   * - ``dot_store``
+     - Band of 8 rows x 64 columns in two macros, occupancy bitmaps, row
+       closing, collision placement, port arbitration
+     - see `Dot store`_
+   * - ``constellation_builder``
+     - Loads each row once into a sorted x buffer, finds the nearest
+       neighbours in the rows above and below, four offsets
+     - 1 dot per cycle
+   * - ``score_issue``
+     - Window fence table, window start, pattern addresses for each batch,
+       table access from the register port
+     - 1 dot per 2 cycles
+   * - ``score_lane`` x SCORE_LANES
+     - Capture of one 64-bit entry, sum of absolute offset differences,
+       disparity window check
+     - 1 candidate per cycle
+   * - ``candidate_merge``
+     - Top two of the lanes each cycle, then top two of the 16 candidates
+     - 1 dot per 2 cycles
+   * - ``relaxation``
+     - Row window, neighbour support (pass 1), claim and resolution
+       (pass 2), write-back
+     - 1 dot per cycle per pass
+   * - ``claim_bitmap``
+     - 1,024 flip-flops, one per projector ID, two read ports and one write
+     - 1 dot per cycle
+   * - ``dot_egress``
+     - Reads retired rows, 4-entry output FIFO, 48-bit labelled dot
+     - 1 dot per cycle
+   * - ``cfg_port``, ``cfg_bridge``, ``cfg_regs``
+     - Register port on reg_clk, four-phase handshake into core_clk,
+       registers with shadows, status counters
+     - one access per handshake
+
+Every cell that is not plain logic stands behind a wrapper: ``sram_256x32``
+(the kit macro and its read-data capture registers), ``clock_gate``
+(sky130_fd_sc_hd__sdlclkp), ``sync_2ff`` and ``reset_sync``.
+
+The sizing parameter is ``SCORE_LANES`` in ``dot_id_pkg``. The floorplan
+supports 8 (both ports of every bank feed a lane) and 4 (port 0 of every bank).
+A dot is scored every 16/SCORE_LANES cycles. The value is set from the cell
+counts of the first synthesis, as the run record of that synthesis shows.
+
+The front end (ingress, rectifier, binner) runs at one dot per cycle, faster
+than scoring, so the band fills during a frame and the store holds the input.
+Scoring then sets the rate, and relaxation and egress stall it only through
+the band filling up.
+
+Rectifier
+---------
+
+The rectified point of a camera dot (x, y) is::
+
+    xr = ((A * x + B * y) >>> 16) + C
+    yr = ((D * x + E * y) >>> 16) + F
+
+A, B, D and E are signed 18-bit coefficients with 16 fraction bits (Q2.16). C
+and F are signed 20-bit offsets in 12.4 pixels. The products are exact, the
+shift is arithmetic (it rounds towards minus infinity), and the result is a
+signed 21-bit number. The reset values give the identity transform
+(A = E = 0x10000, B = C = D = F = 0).
+
+The rectifier uses four 16 x 18 signed multipliers, each split over two
+pipeline stages, so it takes a dot every cycle.
+
+Coefficient and threshold registers are written as shadows (see the interface
+document). Writing 1 to CONTROL.commit requests that the shadows take effect
+at the next frame boundary. The rectifier is at a frame boundary after a core
+reset and after it has passed a frame end, until it takes the first dot of the
+next frame. With a request pending at a boundary, the rectifier holds the next
+frame until every dot of earlier frames has left ``dot_out``, copies every
+shadow into the active registers in one cycle, clears the request and goes
+on. A commit set during frame k therefore applies from frame k + 1, and one
+set between frames applies to the next frame. A frame is therefore never
+rectified, scored or relaxed with a mix of old and new values. Any coefficient
+or threshold write while a commit is pending clears the request, so a partly
+written set never takes effect; the host then sets commit again.
+
+Binning
+-------
+
+A dot is in range when ``0 <= xr <= 65535`` and ``0 <= yr <= 65535``. A dot out
+of range is dropped and counted in COUNT_RANGE. For a dot in range:
+
+* row = ``yr[15:11]`` (32 rows of 128 pixels),
+* column = ``xr[15:10]`` (64 columns of 64 pixels),
+* stored x ``xs`` = ``xr[15:3]``.
+
+The binner turns dot_in_last into a frame-end token. When the last dot of a
+frame is in range, the token follows that dot. When it is dropped, the token
+goes on alone, so every frame end reaches the store.
+
+Dot store
+---------
+
+Band and macros
+~~~~~~~~~~~~~~~
+
+The store holds eight rows of 64 cells. Row r uses band slot ``r[2:0]``. A cell
+(r, c) is in macro ``c[0] ^ r[1]`` (``u_store_0`` or ``u_store_1``) at address
+``{r[2:0], c[5:1]}``. Rows r - 1 and r + 1 of one column therefore fall in
+different macros. An entry is 32 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 12:0
+     - stored x (12.1)
+   * - 17:13
+     - row
+   * - 21:18
+     - confidence
+   * - 31:22
+     - label
+
+The ingest write stores the label and confidence as zero. The write-back of
+relaxation writes bytes 2 and 3 (confidence, label and row[4:3]) with the
+byte mask ``4'b1100``. A 64-bit occupancy bitmap for each band slot marks the
+cells that hold a dot.
+
+Row states and closing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each row of a frame passes through the states open, closed, relaxed and
+retired, in row order. ``max_row`` is the highest row of a dot that the store
+has taken in the current frame, and is empty at the start of a frame.
+
+* Row r is closed when ``max_row >= r + 3`` or when the frame-end token has
+  been taken.
+* A dot whose row is closed (``r + 3 <= max_row``) is late: it is dropped and
+  counted in COUNT_LATE. It does not change ``max_row``.
+* A dot is taken, and ``max_row`` updated, in input order. A taken dot whose
+  band slot still holds an older row that is not retired waits at the store
+  input, and holds the input, until that row retires. A row that is closed
+  gets no more dots.
+
+Rows close only by the order of the input dots, so the same frame gives the
+same rows whatever the back-pressure on ``dot_out``.
+
+The first dot of a frame waits at the store input until every row of the
+previous frame has retired. Frames therefore never share the band.
+
+Collision placement
+~~~~~~~~~~~~~~~~~~~
+
+A dot of column c goes to the first free cell of its row in this order, where
+``h = xs[6]`` tells which half of the column the dot lies in:
+
+* h = 1 (right half): c, c + 1, c + 2, c - 1, c - 2
+* h = 0 (left half): c, c - 1, c - 2, c + 1, c + 2
+
+Cells outside 0 to 63 are skipped. A dot that finds no free cell is dropped and
+counted in COUNT_FULL. The dot keeps its true x, so the cells of a row are not
+always in x order; the builder sorts them.
+
+Access schedule
+~~~~~~~~~~~~~~~
+
+Each dot causes four store accesses: the ingest write, one read when the
+builder loads its row, the write-back of label and confidence, and one read
+when egress reads its row. Port 0 of each macro takes writes, and reads in a
+cycle with no write; port 1 only reads. The four kinds of access always go to
+rows in different states (open, closed, relaxed or being relaxed, retired),
+so two accesses in one cycle never meet on one address, and a read and a write
+of one address never fall in one cycle. The order in which the store grants
+the ports is free and changes no output.
+
+.. list-table:: Worst cases per macro and port (8 lanes, one dot every 2 cycles)
+   :header-rows: 1
+
+   * - Case
+     - Load on one macro
+     - Ports available
+   * - Every dot of a row in one macro (all columns of one parity)
+     - builder read of the row at up to 1 dot per cycle, egress read of an
+       older row, ingest writes of a newer row at 1 per cycle
+     - port 1 for the reads, port 0 for the writes and for a read when idle
+   * - A dense row (up to 64 dots) after a sparse one
+     - builder read of 64 cells in 32 to 64 cycles while it emits the sparse
+       row
+     - the builder loads row r + 2 while it emits row r, so the load is
+       hidden behind at least 2 x 32 scoring cycles of row r or waits on a
+       full band
+   * - Write-back and ingest on one macro in one cycle
+     - two writes
+     - one waits a cycle; both rates are at most one dot every 2 cycles
+
+Rows are released to egress (relaxed) when relaxation reports that the last
+write-back of the row is done, and retire when egress has read every cell.
+Retiring clears the occupancy bitmap and moves the band base on.
+
+Constellation builder
+---------------------
+
+The builder walks rows 0 to 31 of every frame, empty rows included. It loads
+row q once it is closed and inside the band, reading the occupied cells in
+column order. Only the first 32 occupied cells of a row form its working
+window. Later cells stay in the store, leave unlabelled, and are counted in
+COUNT_UNSCORED. Each loaded dot is inserted into a sorted buffer by its stored
+x; a dot with the same x as an earlier one goes after it. A dot's index i is
+its position in the sorted buffer.
+
+The builder holds four row buffers of 32 entries (x and column), so it can load
+row r + 2 while it emits row r from rows r - 1, r and r + 1. Row r is emitted
+once row r + 1 is loaded (row 31 once the frame has ended). Rows -1 and 32 are
+empty.
+
+For dot i of row r and each adjacent row q (r - 1 and r + 1):
+
+* the left neighbour is the entry of row q with the greatest index whose
+  x is at most ``xs_i``, and the right neighbour the entry with the least
+  index whose x is greater than ``xs_i``;
+* the left offset is ``min(255, (xs_i - x_left) >> 1)`` and the right offset
+  ``min(255, (x_right - xs_i) >> 1)``, or 255 where there is no such entry.
+
+The four offsets are ordered left in r - 1, right in r - 1, left in r + 1,
+right in r + 1. The builder passes on, with each dot, its row, index, column,
+stored x, the four offsets, the indices of its left and right neighbours in
+row r - 1 (with valid bits), and a row-last flag. A row with no dot in its
+window is passed as one beat with no dot and the row-last flag set.
+
+Pattern table and scoring
+-------------------------
+
+Table layout
+~~~~~~~~~~~~
+
+The pattern table holds 1,024 entries of 64 bits. Entry e = ``{row[4:0],
+slot[4:0]}`` is in bank ``slot[1:0]`` at macro address ``{row, slot[4:2]}``.
+The host loads the projector dots of row r sorted by x into slots 0 to 31 and
+clears the valid bit of unused slots, so a row holds at most 32 projector dots.
+
+.. list-table:: Low half (macro ``u_pattern_bB_lo``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - projector x ``xp`` (12.4)
+   * - 25:16
+     - projector ID
+   * - 26
+     - valid
+   * - 31:27
+     - stored and read back, unused by scoring
+
+.. list-table:: High half (macro ``u_pattern_bB_hi``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - offset to the left neighbour in row r - 1
+   * - 15:8
+     - offset to the right neighbour in row r - 1
+   * - 23:16
+     - offset to the left neighbour in row r + 1
+   * - 31:24
+     - offset to the right neighbour in row r + 1
+
+Window start
+~~~~~~~~~~~~
+
+``score_issue`` keeps two 16-bit fences for every row: fence 7 and fence 15.
+A write of the low half of slot 7 (or 15) loads that fence with ``xp`` when the
+written valid bit is 1 and with 0xFFFF when it is 0. The fence table is not
+cleared by a core reset and is not written while the core is in reset, so it
+always matches the table contents, which a core reset keeps.
+
+For a dot with stored x ``xs`` the lowest projector x that can match is
+``lower = {xs, 3'b000} - DISP_MAX`` (signed). The window start w is 16 when
+``lower > fence15``, else 8 when ``lower > fence7``, else 0. The window is slots
+w to w + 15. Because the host sorts each row by x, the slots below w all lie
+below ``lower``. A disparity range that spans at most nine projector dots of a
+row (slots s to s + 8) then always lies inside the window, which the host
+calibration keeps to. The start is computed from the dot that the builder
+presents, before ``score_issue`` accepts it.
+
+Candidate score
+~~~~~~~~~~~~~~~
+
+For the dot's offsets ``o[0..3]`` and a table entry with offsets ``p[0..3]``::
+
+    score = |o0 - p0| + |o1 - p1| + |o2 - p2| + |o3 - p3|     (0 to 1020)
+    d     = {xs, 3'b000} - xp                                   (signed 17 bits)
+
+A candidate is valid when the entry's valid bit is 1 and ``DISP_MIN <= d <=
+DISP_MAX``. The best candidate has the least score; of two with equal score
+the lower slot wins. The second candidate is the best of the others. Each
+carries valid, ID, score, disparity (16 bits, which a valid candidate always
+fits) and slot. The ordering rule is total, so the merge tree gives the same
+pair in any arrangement of lanes.
+
+Issue and lanes
+~~~~~~~~~~~~~~~
+
+A dot is accepted at scoring when the ``score_issue`` input register loads it
+(edge 0). With eight lanes its window is read in two batches of eight entries.
+Lane (b, p) reads bank b on port p, low and high half together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Batch
+     - Lane (b, 0) reads slot
+     - Lane (b, 1) reads slot
+   * - A
+     - w + b
+     - w + 4 + b
+   * - B
+     - w + 8 + b
+     - w + 12 + b
+
+.. list-table:: Scoring latency with eight lanes
+   :header-rows: 1
+
+   * - Edge
+     - Batch A
+     - Batch B
+   * - 0
+     - dot accepted
+     -
+   * - 1
+     - macros sample the address
+     -
+   * - 2
+     - read data captured
+     - macros sample the address
+   * - 3
+     - lane stage 1 (differences)
+     - read data captured
+   * - 4
+     - lane stage 2 (sum, window check)
+     - lane stage 1
+   * - 5
+     - channel merge
+     - lane stage 2
+   * - 6
+     - array merge
+     - channel merge
+   * - 7
+     -
+     - array merge
+   * - 8
+     - top two of 16 registered
+     -
+
+The address path from edge 0 to the macros is one cycle of wire across the
+array, with a final driver beside every macro pin. Read data leaves the macro
+after the falling edge and is registered at the next rising edge in the
+``sram_256x32`` wrapper, so that path has half a cycle. With four lanes, batch
+k (0 to 3) reads slot w + 4k + b on port 0, the batches are sampled at edges 1
+to 4, the channel and array merges are one stage, and the top two are
+registered at edge 9. The bound of the specification is 9 cycles.
+
+``score_issue`` measures the latency of every dot from edge 0 to the edge at
+which its top two are registered, and keeps the last value and the largest
+seen in SCORE_LATENCY.
+
+Table access from the register port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register access to the table (words 0x800 to 0xFFF) uses port 0 of one
+macro for one cycle, in a cycle in which no batch is issued. It holds the
+issue of the next dot by one cycle, which is the only contention that scoring
+sees. A read returns the macro's data two edges later. A write while
+CONTROL.enable is 1 is carried out and sets STATUS.table_write_live, because a
+dot scored around it may see either the old or the new entry.
+
+Relaxation and claims
+---------------------
+
+Relaxation holds a window of three rows of up to 32 dots: for each dot its
+column, both candidates (valid, ID, disparity) and its confidence. Pass 1 of
+row r runs once row r is scored, and pass 2 of row r runs beside pass 1 of row
+r + 1. Each pass takes one dot per cycle in index order. Relaxation returns a
+row's window slot to ``score_issue`` when pass 2 of the row ends; this credit is
+the only way it stalls scoring.
+
+Pass 1 (support)
+~~~~~~~~~~~~~~~~
+
+The neighbours of dot i of row r are its left and right neighbours in row
+r - 1 (from the builder) and dots i - 1 and i + 1 of row r, where they exist.
+A neighbour supports a disparity ``d`` when its best candidate is valid and
+``|d_neighbour - d| <= SUPPORT_TOL``, with ``d_neighbour`` the disparity of its
+best candidate as scored. ``s1`` counts the neighbours that support the dot's
+best candidate and ``s2`` those that support its second (0 when the second is
+not valid). Then::
+
+    conf0 = 0                                  if best is not valid
+          = 1                                  if best.score >= 224
+          = 15 - (best.score >> 4)             otherwise
+    conf1 = 0                                  if conf0 = 0
+          = min(15, max(1, conf0 + 2 * s1 - 3)) otherwise
+
+Pass 2 (claim)
+~~~~~~~~~~~~~~
+
+A projector ID is owned once a dot of the current frame has claimed it. Pass 2
+takes the first rule that applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Label
+     - Confidence
+     - Claim
+   * - best not valid
+     - 0
+     - 0
+     - none
+   * - ``conf1 < CONF_MIN``
+     - 0
+     - 0
+     - none
+   * - best ID not owned
+     - best ID
+     - conf1
+     - best ID
+   * - second valid, ``s2 >= 1`` and second ID not owned
+     - second ID
+     - ``max(1, conf1 >> 1)``
+     - second ID
+   * - otherwise
+     - 0
+     - 0
+     - none
+
+Claims are made in processing order: row by row, and by index within a row.
+Of two dots that want one ID, the earlier in that order owns it, and the later
+takes its second candidate or is cleared.
+
+The claim bitmap reads the bits of both candidate IDs of the next dot every
+cycle and writes the claim one cycle later. A bypass compares both IDs of the
+next dot with the ID being written, so two dots in consecutive cycles see each
+other's claims. After pass 2 of row 31 of a frame, the bitmap is cleared, and
+pass 2 holds for two cycles around the clear. The next frame's first claim
+therefore sees an empty bitmap, and no claim of the old frame is lost.
+
+The write-back stores label and confidence of every windowed dot of the row.
+When the last write-back of row r is done, the row is relaxed and egress may
+read it.
+
+Output
+------
+
+Egress reads relaxed rows in row order and their occupied cells in column
+order, so every dot that entered the band leaves, labelled or not, in row and
+column order. The rank of a dot is its position among the occupied cells of
+its row in column order, held at 31 from the 32nd on.
+
+.. list-table:: dot_out_data
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 12:0
+     - stored x (12.1)
+   * - 17:13
+     - row
+   * - 23:18
+     - column
+   * - 33:24
+     - label
+   * - 37:34
+     - confidence (0: unlabelled)
+   * - 42:38
+     - rank
+   * - 46:43
+     - frame number, modulo 16, counted from 0 after a core reset
+   * - 47
+     - marker: the beat carries no dot
+
+dot_out_last is set on the last beat of every frame. Egress holds back the
+latest dot it has read until it reads the next one or the frame ends, so the
+frame's last dot carries the flag. A frame whose store received no dot ends
+with a marker beat, in which every dot field is zero. The frame number of a
+beat is that of its frame. Egress counts every dot beat in COUNT_DOTS_OUT and
+every frame end in COUNT_FRAMES.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - core_clk
+     - 12.5 ns (80 MHz) at ss_100C_1v60
+     - everything but the register port front end
+   * - reg_clk
+     - 50 ns (20 MHz), asynchronous to core_clk
+     - ``cfg_port`` and the reg side of ``cfg_bridge``
+
+The register handshake crosses the domains as a four-phase pair of levels
+(request and acknowledge), each through ``sync_2ff``. Address, write enable
+and write data stand in holding registers on the reg side, and read data in a
+holding register on the core side. They are stable while the level that
+qualifies them is up, so they cross as qualified data. The holding registers
+have no reset, so a reset of one side never changes data that the other side
+may be sampling.
+
+The reg reset is asserted asynchronously and released through ``reset_sync``.
+The core reset is synchronized on assertion as well as release, because an
+asynchronous assertion could reach the SRAM chip select and address registers
+at different times and write a wrong entry. The synchronized reset first
+drives the SRAM chip selects inactive as a timed input, and resets the other
+core flip-flops through a further register one cycle later. The core reset must
+be held low for at least four core_clk cycles, and takes effect at the third
+rising edge of core_clk after core_rst_n falls.
+
+A core reset alone clears the decoder and the registers but keeps the SRAM
+contents and the window fences. A reg reset alone leaves the decoder running.
+The outcome of each reset for an access in flight is in the interface document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Settings
+     - Clocks
+   * - func
+     - scan_en = 0, test_mode = 0
+     - core_clk 12.5 ns, reg_clk 50 ns
+   * - shift
+     - scan_en = 1, test_mode = 1
+     - core_clk and reg_clk 40 ns (25 MHz)
+
+Every flip-flop is a scan flip-flop. There are eight chains on core_clk
+(scan_in[7:0] to scan_out[7:0]) and one on reg_clk (scan_in[8] to
+scan_out[8]), stitched by placement. No chain crosses domains, and none ends on
+the first stage of a synchronizer. test_mode bypasses the reset synchronizers
+and holds every SRAM chip select inactive. Clock gates take scan_en on their
+test enable.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.6:1, long side west to east, fixed at RTL
+freeze from 46% starting utilization. Utilization here is standard cells, taps
+and macros over the core less the keep-out. The south-east corner, the east
+half of the south quarter, is kept out for the chip's fuse bank: no cells or
+macros, and no routing on met1 to met4. Signals route on met1 to met4, and the
+power grid uses met4 and met5.
+
+Macros stand in two rows of five, separated by a middle channel. The north row
+is R0, with its port-0 pins (din0, dout0) facing the middle channel and its
+port-1 dout facing the north channel. The south row is MX, so that its port-0
+pins also face the middle channel and its port-1 dout faces the south channel.
+The south row clears the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Columns (west to east)
+     - North row
+     - South row
+   * - 1, 2
+     - ``u_pattern_b0_lo``, ``u_pattern_b0_hi``
+     - ``u_pattern_b2_lo``, ``u_pattern_b2_hi``
+   * - 3, 4
+     - ``u_pattern_b1_lo``, ``u_pattern_b1_hi``
+     - ``u_pattern_b3_lo``, ``u_pattern_b3_hi``
+   * - 5
+     - ``u_store_0``
+     - ``u_store_1``
+
+The two halves of a bank stand 60 um apart, so the channel between them holds
+the low half's port-1 address pins (east edge) and the high half's port-0
+address and control pins (west edge). Bank pairs are 100 um apart. Every macro
+input pin has its own final driver within about 20 um, because the pins allow a
+0.04 ns transition that no shared net meets.
+
+Port 0 of every bank feeds a lane in the middle channel. Port 1 of banks 0 and
+1 feeds lanes in the north channel, and port 1 of banks 2 and 3 lanes in the
+south channel. The merge tree runs along the middle channel to the east. The
+ingress, rectifier and binner sit at the west edge. The builder, relaxation,
+claim bitmap and egress sit around the store column and in the east strip. The
+register port and the clock entry sit in the north channel.
+
+The core_clk tree balances the macros' clock pins with their capture
+flip-flops, because the read path has half a cycle. The floorplan figures and
+their derivation are in the floorplan document (Dot-ID decoder floorplan).
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at ss_100C_1v60, 5% derate, 375 ps uncertainty
+   * - dot_in to the first register
+     - 12.5 - 5.0 - 0.375 = 7.125 ns
+   * - last register to dot_out
+     - 12.5 - 5.6 - 0.375 = 6.525 ns
+   * - cfg ports
+     - 50 - 20 - 0.375 = 29.625 ns
+   * - pattern and store dout (falling edge) to capture
+     - 6.25 - 0.53 (clock to output, typical view with 10% derate) - 0.375 -
+       setup, about 5.2 ns (estimate, typical SRAM view)
+   * - score_issue register to macro address
+     - one cycle, including about 2 mm of wire
+   * - claim bitmap read
+     - two 10-bit indices into two 1,024:1 muxes with the bypass, one cycle
+   * - rectifier multiply
+     - 16 x 18 signed, split over two stages
+   * - lane stage 2
+     - four 8-bit absolute differences summed, and a 17-bit disparity compared
+       against two bounds
+
+The SRAMs have a typical view only, so every figure that rests on them is an
+estimate.
