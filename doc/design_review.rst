@@ -1,0 +1,245 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it:
+ordinary operation, limits and errors, mode changes, and the budgets. Each row
+gives the failing case, its severity, the fix now in the specification (or why
+there is none), and the bench run or flow run that covers it. Bench runs are
+named by their plusargs (``test=store`` and so on) and are described in the
+verification document (Dot-ID decoder verification).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Store read ports over-subscribed. A builder that reads the four
+       neighbours, the dot itself and the egress copy from the store puts, for
+       a dot at (5, 20) with neighbours in columns 19 and 21 of rows 4 and 6,
+       all four neighbour reads on one macro's port 1: 4 cycles per dot
+       against 2.
+     - high
+     - The builder reads each row once into sorted row buffers in flip-flops,
+       so the store sees four accesses per dot. Macro = column[0] xor row[1].
+       Port 0 reads when it has no write. The schedule for the worst cases is
+       in the specification (Dot store, Access schedule).
+     - ``test=store`` (every neighbour of one parity, a dense row after a
+       sparse one); ``test=workload`` (score_cycles_per_dot)
+   * - R2
+     - Direct-mapped band loses dots. Two dots at x = 203 and 215 fall in one
+       column and the second overwrites the first unseen; about a fifth of a
+       full random row is lost.
+     - high
+     - Collision placement within two columns with the true x kept. Dots with
+       no cell, late dots and dots out of range are dropped and counted. Only
+       the first 32 dots of a row are scored; later ones leave unlabelled and
+       are counted.
+     - ``test=store`` (two and three dots in one column, a row of 40 dots,
+       late and out-of-range dots, counters against the model)
+   * - R3
+     - An output handshake whose ready only feeds a flip-flop learns of a
+       transfer a cycle late and loses or repeats a beat, or runs at half
+       rate.
+     - high
+     - Outputs leave flip-flops. Each ready input drives the load enables of
+       its interface's registers. Ready ports carry the other direction's
+       budget in the locked limits.
+     - ``test=stalls`` (random dot_out_ready, order, count and no duplicate);
+       port budgets in the sign-off timing
+   * - R4
+     - A frame end carried on a dot that the binner drops (the last dot out of
+       range) never closes the rows, so the claim bitmap is never cleared and
+       the next frame reads its IDs as owned.
+     - high
+     - The frame end is a token of its own through the binner. It closes all
+       rows, the bitmap is cleared after the last row, and the frame end always
+       leaves on dot_out, on the last dot or on a marker beat.
+     - ``test=frames`` (last dot out of range, empty frame, back-to-back
+       frames)
+   * - R5
+     - Reset of one domain in mid-handshake. A reg reset that clears address
+       and data after the core saw the request makes the core write 0 to word
+       0. A core reset that clears the read data while the reg side samples it
+       returns garbage.
+     - high
+     - Holding registers without reset. The core completes every request
+       that its synchronizer has seen. Each reset alone has a defined outcome
+       (interface document, Resets).
+     - ``test=core_reset``, ``test=reg_reset`` (each reset alone in
+       mid-traffic and mid-access, and an access in the first cycle after it)
+   * - R6
+     - A one-port claim bitmap. Dot B with candidates (12, 37) right after dot
+       A claimed 37 sees 37 free through a one-ID bypass, so 37 gets two
+       owners, or each conflict costs a cycle and relaxation falls behind. A
+       clear at frame end could erase the new frame's first claim.
+     - high
+     - Two read ports read both IDs every cycle. The bypass compares both of
+       the next dot's IDs with the ID being written. Pass 2 holds for two
+       cycles around the clear.
+     - ``test=claims`` (back-to-back dots sharing first and second
+       candidates, a frame boundary mid-claim)
+   * - R7
+     - A row window of 3,000 flip-flops is too small. Three rows of 32 dots at
+       about 40 bits need 3,840, so scoring and relaxation could not overlap
+       and the rate halves.
+     - medium
+     - The window is sized from its fields (three rows of 32 dots) and passes 1
+       and 2 run on consecutive rows.
+     - first synthesis (flip-flops per unit in the run record);
+       ``test=workload``
+   * - R8
+     - Lane counts from 5 to 7, and 4 with separate merges, miss the bound.
+       Lanes are wired to bank ports, so a bank with one lane reads four entries
+       in four cycles (edge 10, 4 cycles per dot).
+     - medium
+     - Supported values are 4 and 8. At 4 the two merges are one stage
+       (edge 9). The first synthesis counts both and takes the one nearer
+       38,000 cells.
+     - FIGURE score_latency at the chosen value on RTL and netlist; cell
+       counts in the first synthesis record
+   * - R9
+     - The window start had no data. score_issue holds no projector x, and
+       reading the table first costs a cycle of every port (3 cycles per dot,
+       result at edge 11).
+     - medium
+     - Window start from a fence table that the pattern writes load, computed
+       before the dot is accepted.
+     - ``test=claims`` (candidates at window edges, a row crowded to one
+       side)
+   * - R10
+     - Shared address drivers across a bank's halves. About 540 um and two pins
+       per net give 80 to 95 fF, and no cell then meets the 0.04 ns pin
+       transition.
+     - medium
+     - One final driver for each macro pin within about 20 um. The pins are
+       listed as macro pins with a reason.
+     - placed and routed timing: electrical check on every SRAM input pin
+
+Lesser points taken into the specification: coefficient shadows applied at
+frame boundaries; table writes while running flagged in STATUS; no read and
+write of one store address in a cycle; capture flip-flops at the store macros
+as at the pattern macros (both are in the ``sram_256x32`` wrapper); test_mode
+raised in one bench run so that its mutants can be caught (``test=test_mode``);
+utilization defined by the project's own script beside the sign-off command's
+whole-core figure; the read-data capture budget includes the uncertainty; the
+48-bit output layout with no constant bit; frames kept apart in the band.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Zero fences hide valid projector dots. A row of 12 projector dots has
+       slot 2 at 100 px and slot 8 at 340 px; the unused slots are written as
+       zero. For a camera dot whose lowest candidate is at 90 px, an 8-bit
+       fence from slot 16 of zero lies below 90, slots 16 to 31 are read, and
+       the match in slot 2 is lost. A core reset that clears the fence table
+       while the SRAMs keep the table does the same to every row.
+     - high
+     - Fences come from slots 7 and 15 at 16 bits, and an invalid slot loads
+       0xFFFF. The fence table is outside the core reset and is not written
+       during it.
+     - ``test=claims``, ``test=core_reset``
+   * - S2
+     - The window can miss a candidate although the disparity range spans nine
+       dots. With dots 20 px apart (slot 7 at 240, slot 8 at 260, slot 16 at
+       420) and the range 250 to 425, an 8-bit fence of slot 8 (256) is not
+       below 250, the window starts at 0 and slot 16 is never scored. With
+       slot 7 at 260, slot 8 at 270 and a lower limit of 258, the window starts
+       at 8 and slot 7 is lost.
+     - high
+     - The window starts at 8 or 16 only when the lower limit is above the
+       full 16-bit x of slot 7 or slot 15.
+     - ``test=claims``; model unit test of both examples
+   * - S3
+     - An asynchronous core reset writes a wrong pattern entry. A table write
+       about to enter the SRAM control registers when core_rst_n falls just
+       before an edge can capture an active write with some address bits from
+       the cleared arbitration.
+     - high
+     - The core reset is synchronized on assertion too. It first drives the
+       SRAM chip selects inactive as a timed input and resets the other core
+       flip-flops one cycle later.
+     - ``test=core_reset`` (reset in mid-access, table read back); recovery
+       and removal in the sign-off timing. Zero-delay simulation cannot show
+       the original fault, so the fix rests on the structure and the timing.
+   * - S4
+     - No rule closed a row. With rows 5 and 6 interleaved, a row 5 dot that
+       arrives after the builder read row 5 is stored but never scored, or is
+       dropped if the row has retired, depending on back-pressure.
+     - high
+     - Row r closes when a dot of row r + 3 or the frame end is taken. The
+       builder reads only closed rows, and later dots of a closed row are
+       dropped and counted as late.
+     - ``test=frames``, ``test=stalls`` (the same frames under random
+       back-pressure give the model's output)
+   * - S5
+     - Collision placement does not keep a row in x order. Dots at 650, 690
+       and 670 px in column 10 take cells 10, 11 and 12, and the builder then
+       takes 690 as the right neighbour of a dot at 660 in the next row.
+     - medium
+     - The builder inserts each dot by its true x into a sorted row buffer,
+       and neighbour searches in the builder and in relaxation use that order.
+     - ``test=store``
+   * - S6
+     - A frame boundary between coefficient writes applies a mixed transform.
+       Three of six coefficients are written when a frame ends, and the next
+       frame uses three new and three old values.
+     - high
+     - Shadows take effect only at a frame boundary after CONTROL.commit is
+       set, and a coefficient or threshold write clears a pending commit.
+     - ``test=registers``
+
+Findings of the specification work
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The throughput goal had no margin. With the rectifier at exactly one dot
+       every 2 cycles and scoring at exactly one every 2 cycles, a single bubble
+       per row anywhere in the front end (32 dots, 64 cycles) gives 2.03 cycles
+       per dot, so 16.25 against the bound of 16.
+     - medium
+     - The rectifier uses four multipliers and takes a dot every cycle, so the
+       band fills during a frame and scoring alone sets the rate. The builder
+       has four row buffers, so it loads row r + 2 while it emits row r.
+     - ``test=workload`` (FIGURE score_cycles_per_dot)
+   * - D2
+     - A builder with three row buffers must load row r + 2 after it has
+       emitted row r, which stalls scoring for 16 to 32 cycles a row.
+     - medium
+     - Four row buffers (D1).
+     - ``test=workload``
+   * - D3
+     - A frame whose dots wait for band space could deadlock if rows closed
+       only when a dot is stored: the waiting dot is the one that closes the
+       row whose retirement frees its slot.
+     - high
+     - Rows close on the dot that the store takes in input order, before it
+       waits for its slot, and the builder loads a row only once it is inside
+       the band.
+     - ``test=stalls``, ``test=frames``
