@@ -1,0 +1,135 @@
+DESIGN = dot_id_decoder
+RUN ?= base
+NUM_CORES ?= 8
+
+include tools/tools.mk
+
+BUILD = build
+KIT_DIR = $(BUILD)/flow/kit
+RUN_DIR = $(BUILD)/flow/$(RUN)
+STAMPS = $(RUN_DIR)/stamps
+SYNTH_DIR = $(RUN_DIR)/synth
+RESULTS = $(RUN_DIR)/results/sky130hd/$(DESIGN)/base
+REPORTS = $(RUN_DIR)/reports/sky130hd/$(DESIGN)/base
+LOGS = $(RUN_DIR)/logs/sky130hd/$(DESIGN)/base
+
+RTL_FILES ?= $(shell tclsh scripts/rtl_files.tcl)
+
+SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
+CELL_LIBS = $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/lib
+SLOW_LIB = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+KIT_LIB = $(KIT_DIR)/$(SRAM)_TT_1p8V_25C.lib
+KIT_LEF = $(KIT_DIR)/$(SRAM).lef
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+    WORK_HOME=$(RUN_DIR) KIT_DIR=$(KIT_DIR) NUM_CORES=$(NUM_CORES) $(ORFS_TOOLS)
+STAGE = scripts/stage.sh
+
+FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.mk flow/flow.sdc constraints/func.sdc \
+    flow/outline.tcl flow/keepout.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
+    flow/tapcell.tcl flow/pdn.tcl flow/floorplan_done.tcl
+PLACE_INPUTS = flow/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/padding.tcl flow/place_done.tcl
+
+.PHONY: kit synth synth-count do-synth do-synth-count floorplan do-floorplan place do-place \
+    cts route gds picture check-floorplan check-floorplan-case check-flow check-withdrawn \
+    equiv early function ci-flow ci clean-run
+
+# stages
+kit:
+	@$(STAGE) $(BUILD)/flow/kit.sum $(KIT_LEF) flow/kit.tcl -- tclsh flow/kit.tcl $(KIT_DIR)
+
+synth: kit
+	@$(STAGE) $(STAMPS)/synth.sum $(SYNTH_DIR)/$(DESIGN).v $(RTL_FILES) constraints/func.sdc \
+	    tools/synth.tcl tools/tools.mk $(BUILD)/flow/kit.sum -- $(MAKE) --no-print-directory do-synth
+
+do-synth:
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR),0)
+
+synth-count: kit
+	@$(STAGE) $(STAMPS)/synth-count.sum $(RUN_DIR)/synth_hier/units.txt $(RTL_FILES) \
+	    constraints/func.sdc tools/synth.tcl tools/tools.mk scripts/count_cells.tcl \
+	    -- $(MAKE) --no-print-directory do-synth-count
+
+do-synth-count:
+	rm -rf $(RUN_DIR)/synth_hier && mkdir -p $(RUN_DIR)/synth_hier
+	$(call synthesize,$(RUN_DIR)/synth_hier,1)
+	tclsh scripts/count_cells.tcl $(RUN_DIR)/synth_hier/cells.txt > $(RUN_DIR)/synth_hier/units.txt
+
+floorplan: synth
+	@$(STAGE) $(STAMPS)/floorplan.sum $(RESULTS)/2_floorplan.def $(STAMPS)/synth.sum \
+	    $(FLOORPLAN_INPUTS) -- $(MAKE) --no-print-directory do-floorplan
+
+do-floorplan:
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/$(DESIGN).v $(RESULTS)/1_2_yosys.v
+	cp flow/flow.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+place: floorplan
+	@$(STAGE) $(STAMPS)/place.sum $(RESULTS)/3_place.def $(STAMPS)/floorplan.sum \
+	    $(PLACE_INPUTS) -- $(MAKE) --no-print-directory do-place
+
+do-place:
+	$(ORFS) do-place
+
+cts route gds:
+	@echo "$@: not part of this milestone's flow yet" >&2; exit 1
+
+# views and checks
+LAYOUT_LEFS = $(TECH_LEF) $(CELL_LEF) $(KIT_LEF)
+PLACED_DEF = $(RESULTS)/3_place.def
+
+picture: place
+	mkdir -p runs/$(RUN)
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(PLACED_DEF) PICTURE=runs/$(RUN)/placed.png \
+	    PICTURE_RESOLUTION=3 QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
+
+check-floorplan: place
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS)/2_floorplan.def \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan.txt 2>&1 \
+	    || { grep -v "^\[INFO" $(REPORTS)/check_floorplan.txt; exit 1; }
+	grep "^ok\|^FAIL\|^check" $(REPORTS)/check_floorplan.txt
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" CHECK_STAGE=place CHECK_DEF=$(PLACED_DEF) \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(REPORTS)/check_place.txt 2>&1 \
+	    || { grep -v "^\[INFO" $(REPORTS)/check_place.txt; exit 1; }
+	grep "^ok\|^FAIL\|^check" $(REPORTS)/check_place.txt
+
+# the check must fail on a layout with a macro moved into the keep-out
+check-floorplan-case: place
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" CASE_DEF=$(PLACED_DEF) CASE_OUT=$(RUN_DIR)/cases/macro_in_keepout.def \
+	    openroad -no_init -exit tests/cases/macro_in_keepout.tcl > /dev/null
+	! LAYOUT_LEFS="$(LAYOUT_LEFS)" CHECK_STAGE=place CHECK_DEF=$(RUN_DIR)/cases/macro_in_keepout.def \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(RUN_DIR)/cases/macro_in_keepout.txt 2>&1
+	grep "^FAIL" $(RUN_DIR)/cases/macro_in_keepout.txt
+
+# the flow read every constraint and left no endpoint untimed
+check-flow: place
+	! grep -h "WARNING STA-[0-9]*\] .* not found" $(LOGS)/1_synth.log
+	! grep -v "^\s*$$" $(REPORTS)/3_place_check_setup.rpt
+
+# no netlist holds the withdrawn macro shape
+WITHDRAWN = sky130_sram_2kbyte_1rw1r_32x512_8
+check-withdrawn: place
+	! grep -l "$(WITHDRAWN)" $(SYNTH_DIR)/$(DESIGN).v $(RESULTS)/1_2_yosys.v $(PLACED_DEF) $(KIT_DIR)/*
+	@echo "no netlist, layout or kit view holds $(WITHDRAWN)"
+
+equiv: place
+	PNR_EXE=$(PNR_EXE) $(EQUIV_CMD) $(RUN_DIR)/equiv $(RESULTS)/3_place.odb $(SYNTH_DIR)/stages \
+	    $(SLOW_LIB) $(KIT_LIB) -- $(RTL_FILES)
+
+early: place
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/$(RUN)_early
+
+function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff/$(RUN)_function
+
+ci-flow: check-flow check-floorplan check-floorplan-case check-withdrawn equiv early
+
+ci:
+	scripts/ci.sh
+
+clean-run:
+	rm -rf $(RUN_DIR)

@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+run=${RUN:-ci}
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+        tail -15 "$logs/$name.log" | sed 's/^/    /'
+    fi
+}
+
+step function make --no-print-directory function RUN="$run"
+step flow make --no-print-directory place RUN="$run"
+step flow-constraints make --no-print-directory check-flow RUN="$run"
+step equivalence make --no-print-directory equiv RUN="$run"
+step early make --no-print-directory early RUN="$run"
+step floorplan make --no-print-directory check-floorplan RUN="$run"
+step floorplan-bad-input make --no-print-directory check-floorplan-case RUN="$run"
+step withdrawn-macro make --no-print-directory check-withdrawn RUN="$run"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
