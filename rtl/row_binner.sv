@@ -12,14 +12,23 @@ module row_binner
   output logic           count_range_pulse
 );
 
-  logic        in_range;
-  logic        take;
-  logic        keep;
-  binned_dot_t beat;
+  // the column is x[12:7] of the stored x, so only x is registered
+  typedef struct packed {
+    logic        dot;
+    logic        frame_end;
+    logic [4:0]  row;
+    logic [12:0] x;
+  } binned_beat_t;
 
-  logic        spare_valid;
-  binned_dot_t spare_data;
-  logic        output_load;
+  logic         in_range;
+  logic         take;
+  logic         keep;
+  binned_beat_t beat;
+
+  logic         spare_valid;
+  binned_beat_t spare_data;
+  binned_beat_t output_data;
+  logic         output_load;
 
   // range check and fields
   // a dropped last dot leaves a beat with only frame_end set
@@ -31,7 +40,6 @@ module row_binner
     beat.dot = in_range;
     beat.frame_end = rectified_data.last;
     beat.row = in_range ? rectified_data.yr[15:11] : 5'd0;
-    beat.column = in_range ? rectified_data.xr[15:10] : 6'd0;
     beat.x = in_range ? rectified_data.xr[15:3] : 13'd0;
   end
 
@@ -59,11 +67,17 @@ module row_binner
 
   always_ff @(posedge clk) begin
     if (output_load && (spare_valid || take)) begin
-      binned_data <= spare_valid ? spare_data : beat;
+      output_data <= spare_valid ? spare_data : beat;
     end
     if (!output_load && take) begin
       spare_data <= beat;
     end
   end
+
+  assign binned_data.dot = output_data.dot;
+  assign binned_data.frame_end = output_data.frame_end;
+  assign binned_data.row = output_data.row;
+  assign binned_data.column = output_data.x[12:7];
+  assign binned_data.x = output_data.x;
 
 endmodule
