@@ -883,6 +883,7 @@ module dot_id_decoder_tb;
     void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
     traffic_state = seed * 32'h9E37_79B9 + 32'h1234_5679;
     host_state = seed * 32'h85EB_CA6B + 32'h2545_F491;
+    $timeformat(-9, 3, " ns", 0);
     load_script();
 
     // power-on reset of both sides, asserted away from any clock edge
