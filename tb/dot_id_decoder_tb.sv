@@ -26,7 +26,7 @@ module dot_id_decoder_tb;
   localparam logic [7:0] OP_IDLE_WAIT = 8'h10;
   localparam logic [7:0] OP_COMMENT = 8'h11;
 
-  // time-outs, in cycles of the clock named
+  // waits and time-outs, in reg_clk cycles for the register port and core_clk cycles otherwise
   localparam int CFG_PHASE_TIMEOUT = 2000;
   localparam int BOUNDARY_TIMEOUT = 1000;
   localparam int DRAIN_TIMEOUT = 20000;
@@ -153,7 +153,9 @@ module dot_id_decoder_tb;
   realtime ack_low_time;
   logic [31:0] latest_read [logic [11:0]];
 
-  // rising-edge views of what the bench drives; the bench drives at falling edges
+  // The bench drives every input with blocking assignments at falling edges, because Verilator
+  // runs a nonblocking assignment in an initial block as a blocking one. Monitors read these
+  // rising-edge copies instead of the inputs, so that no two bench processes race at one edge.
   logic core_rst_at_edge;
   logic reg_rst_at_edge;
   logic req_at_edge;
