@@ -49,11 +49,9 @@ module cfg_bridge (
       end else begin
         acknowledge_level <= access_valid & access_done_pulse;
       end
+      assert (!(access_valid && acknowledge_level));
     end
   end
-
-  // an access is either running or acknowledged
-  assert property (@(posedge core_clk) !(access_valid && acknowledge_level));
 
   // read data holding register
   // It has no reset, so a core reset never changes data that the reg side may be sampling.

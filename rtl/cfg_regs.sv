@@ -474,15 +474,15 @@ module cfg_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_request <= 1'b0;
-    end else if (table_request) begin
-      table_request <= ~table_done_pulse;
     end else begin
-      table_request <= access_valid & table_access;
+      if (table_request) begin
+        table_request <= ~table_done_pulse;
+      end else begin
+        table_request <= access_valid & table_access;
+      end
+      assert (!table_done_pulse || table_request);
     end
   end
-
-  // the table port answers only a held request
-  assert property (@(posedge clk) !table_done_pulse || table_request);
 
   assign table_write = access_write;
   assign table_entry = access_address[10:1];
