@@ -82,6 +82,7 @@ module dot_store
   logic       writeback_held;
   writeback_t writeback_hold;
   logic       writeback_macro;
+  logic       writeback_write;
   logic       writeback_leave;
 
   // read streams
@@ -252,9 +253,12 @@ module dot_store
   end
 
   // write-back
-  // ingest wins port 0, and the write-back waits a cycle when both meet on one macro
+  // a row_done beat follows the row's writes and writes nothing itself; ingest wins
+  // port 0, and a write-back waits a cycle when both meet on one macro
   assign writeback_macro = writeback_hold.column[0] ^ writeback_hold.row[1];
-  assign writeback_leave = writeback_held && !(placed_valid && placed_macro == writeback_macro);
+  assign writeback_write = writeback_held && !writeback_hold.row_done;
+  assign writeback_leave = writeback_held
+                           && (writeback_hold.row_done || !(placed_valid && placed_macro == writeback_macro));
   assign writeback_ready = !writeback_held || writeback_leave;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -326,7 +330,7 @@ module dot_store
   // and two streams on one macro take turns for port 1
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      port0_free[m] = !(placed_valid && placed_macro == 1'(m)) && !(writeback_held && writeback_macro == 1'(m));
+      port0_free[m] = !(placed_valid && placed_macro == 1'(m)) && !(writeback_write && writeback_macro == 1'(m));
     end
     stream_issue = stream_want;
     stream_on_port1 = '1;
@@ -353,9 +357,9 @@ module dot_store
     end else begin
       for (int m = 0; m < 2; m++) begin
         memory_port0_write[m] <= (placed_valid && placed_macro == 1'(m))
-                                 || (writeback_held && writeback_macro == 1'(m));
+                                 || (writeback_write && writeback_macro == 1'(m));
         memory_port0_select[m] <= (placed_valid && placed_macro == 1'(m))
-                                  || (writeback_held && writeback_macro == 1'(m));
+                                  || (writeback_write && writeback_macro == 1'(m));
         memory_port1_select[m] <= 1'b0;
         for (int s = 0; s < STREAMS; s++) begin
           if (stream_issue[s] && stream_macro[s] == 1'(m)) begin
@@ -385,7 +389,7 @@ module dot_store
         memory_port0_address[m] <= placed_address;
         memory_port0_write_data[m] <= {10'd0, 4'd0, placed_row, placed_x};
         port0_full_word[m] <= 1'b1;
-      end else if (writeback_held && writeback_macro == 1'(m)) begin
+      end else if (writeback_write && writeback_macro == 1'(m)) begin
         memory_port0_address[m] <= {writeback_hold.row[2:0], writeback_hold.column[5:1]};
         memory_port0_write_data[m] <= {writeback_hold.label, writeback_hold.confidence,
                                        writeback_hold.row[4:3], 16'd0};
