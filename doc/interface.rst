@@ -204,7 +204,7 @@ write.
    * - 0x002
      - STATUS
      - R, W1C
-     - 0
+     - 0x4
      - [0] table_write_live: a table write happened while CONTROL.enable was
        1 (write 1 to clear). [1] commit pending (read only). [2] idle: no dot
        of any frame is inside the decoder (read only).

@@ -334,7 +334,8 @@ Window start
 A write of the low half of slot 7 (or 15) loads that fence with ``xp`` when the
 written valid bit is 1 and with 0xFFFF when it is 0. The fence table is not
 cleared by a core reset and is not written while the core is in reset, so it
-always matches the table contents, which a core reset keeps.
+always matches the table contents, which a core reset keeps. In test mode no
+table write is done, and no fence is loaded either.
 
 For a dot with stored x ``xs`` the lowest projector x that can match is
 ``lower = {xs, 3'b000} - DISP_MAX`` (signed). The window start w is 16 when
@@ -440,11 +441,14 @@ Relaxation and claims
 ---------------------
 
 Relaxation holds a window of three rows of up to 32 dots: for each dot its
-column, both candidates (valid, ID, disparity) and its confidence. Pass 1 of
-row r runs once row r is scored, and pass 2 of row r runs beside pass 1 of row
-r + 1. Each pass takes one dot per cycle in index order. Relaxation returns a
-row's window slot to ``score_issue`` when pass 2 of the row ends; this credit is
-the only way it stalls scoring.
+column, both candidate IDs, the support of its second candidate and its
+confidence, and for the last two rows the disparity of each dot's best
+candidate. Pass 1 of a dot runs as soon as the results of its neighbours in
+rows r - 1 and r have arrived, that is once dot i + 1 of row r is scored. Pass 2
+of row r runs once pass 1 of the row has ended, beside pass 1 of row r + 1.
+Each pass takes one dot per cycle in index order. Relaxation returns a row's
+window slot to ``score_issue`` when pass 2 of the row ends; this credit is the
+only way it stalls scoring.
 
 Pass 1 (support)
 ~~~~~~~~~~~~~~~~

@@ -1,0 +1,72 @@
+Dot-ID decoder integration notes
+================================
+
+The decoder is delivered as a hard block, ``dot_id_decoder``, with its GDS, an
+abstract LEF, Liberty timing views for the slow and fast corners, the final
+netlist, parasitics and the constraints by mode. ``make handoff`` builds these
+views from a clean checkout.
+
+Boot sequence
+-------------
+
+1. Hold core_rst_n and reg_rst_n low with both clocks running for at least four
+   cycles of each clock, then release them in either order.
+2. With CONTROL.enable at 0, load the pattern table through the register port
+   (words 0x800 to 0xFFF). Each row's projector dots go into slots 0 to 31
+   sorted by x, unused slots written with the valid bit clear. The window
+   fences are loaded by the writes of slots 7 and 15.
+3. Write the coefficients and thresholds, then write CONTROL with commit = 1.
+   The values take effect at the next frame boundary.
+4. Write CONTROL.enable = 1. dot_in_ready then rises.
+
+A core reset alone keeps the pattern table, so after it only steps 3 and 4 are
+needed. The table may be rewritten while the decoder runs, at the cost of
+STATUS.table_write_live and of dots of that frame seeing either entry.
+
+Clocks and timing
+-----------------
+
+core_clk and reg_clk are asynchronous. The block's port budgets count from the
+mean clock arrival at its port registers, so the chip-level clock tree should
+deliver core_clk to the block's clock pin with the insertion delay given in
+the Liberty views. The budgets of the block are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Budget outside the block
+   * - dot_in_* (input), dot_in_ready (output)
+     - west
+     - 5.0 ns of the 12.5 ns core_clk period
+   * - dot_out_* (output), dot_out_ready (input)
+     - east, north of the keep-out
+     - 5.6 ns of the core_clk period
+   * - cfg_* (inputs and outputs)
+     - north
+     - 20 ns of the 50 ns reg_clk period
+   * - scan_en, test_mode, scan_in, scan_out
+     - south, west half
+     - shift mode only, 40 ns
+
+Test
+----
+
+test_mode bypasses both reset synchronizers and holds every SRAM chip select
+inactive. scan_en shifts eight chains on core_clk (scan_in[7:0] to
+scan_out[7:0]) and one on reg_clk (scan_in[8] to scan_out[8]). Both clocks run
+at 25 MHz in shift mode. The chains are stitched by placement, so their lengths
+are given in the hand-off record of the run that built the views.
+
+Physical
+--------
+
+The south-east corner of the outline, the east half of its south quarter, is
+kept free of cells, macros and routing on met1 to met4 for the chip's fuse
+bank. met5 power straps cross it. Signals use met1 to met4; the block's power
+grid uses met4 and met5, and its supply pins are the met5 strap ends on the
+west and east edges. The static IR-drop limit of the specification (3% per
+rail) is shared between the block and the chip grid above it, since the drops
+add: the block's own share is measured with its supply pins held at the
+nominal voltage, and the chip grid must keep its own drop to what is left.
