@@ -31,6 +31,10 @@ if {$hierarchical} {
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# Synthesis times with a late derate 5% over the layout's, so that placed wires find
+# some slack left on the deepest paths.
+set_timing_derate -late 1.10
+
 if {$hierarchical} {
     synthesize -effort $::env(SYNTH_EFFORT)
 } else {
