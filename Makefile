@@ -30,10 +30,11 @@ STAGE = scripts/stage.sh
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.mk flow/flow.sdc constraints/func.sdc \
     flow/outline.tcl flow/keepout.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
     flow/tapcell.tcl flow/pdn.tcl flow/floorplan_done.tcl
-PLACE_INPUTS = flow/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/padding.tcl flow/place_done.tcl
+PLACE_INPUTS = flow/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/padding.tcl \
+    flow/place_done.tcl
 
 .PHONY: kit synth synth-count do-synth do-synth-count floorplan do-floorplan place do-place \
-    cts route gds picture check-floorplan check-floorplan-case check-flow check-withdrawn \
+    congestion cts route gds picture check-floorplan check-floorplan-case check-flow check-withdrawn \
     equiv early function ci-flow ci clean-run
 
 # stages
@@ -75,6 +76,11 @@ place: floorplan
 do-place:
 	$(ORFS) do-place
 
+# trial global route of the placed design
+congestion: place
+	@$(STAGE) $(STAMPS)/congestion.sum $(REPORTS)/3_place_congestion.rpt $(STAMPS)/place.sum \
+	    flow/congestion.tcl -- $(ORFS) run RUN_SCRIPT=flow/congestion.tcl RUN_LOG_NAME_STEM=3_place_congestion
+
 cts route gds:
 	@echo "$@: not part of this milestone's flow yet" >&2; exit 1
 
@@ -85,7 +91,7 @@ PLACED_DEF = $(RESULTS)/3_place.def
 picture: place
 	mkdir -p runs/$(RUN)
 	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(PLACED_DEF) PICTURE=runs/$(RUN)/placed.png \
-	    PICTURE_RESOLUTION=3 QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
+	    PICTURE_RESOLUTION=1.6 QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
 
 check-floorplan: place
 	LAYOUT_LEFS="$(LAYOUT_LEFS)" CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS)/2_floorplan.def \

@@ -5,3 +5,8 @@ source constraints/func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -max 2.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
+
+# The raw core reset enters a synchronizer at a data pin. The flow times both resets from
+# an edge of their own clock, so that the set_max_delay bound has an arrival to start from.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock reg_clk 0.0 [get_ports reg_rst_n]

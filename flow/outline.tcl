@@ -10,10 +10,14 @@ set aspect $::env(FLOORPLAN_ASPECT)
 set margin_x [expr {$site_width * ceil($::env(FLOORPLAN_MARGIN) / $site_width - 1e-9)}]
 set margin_y [expr {$row_height * ceil($::env(FLOORPLAN_MARGIN) / $row_height - 1e-9)}]
 
+# flip-flops count at the area of the scan twins that replace them after the floorplan
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9]+)$} [$master getName] -> base]} {
+        set master [[ord::get_db] findMaster sky130_fd_sc_hd__s$base]
+    }
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]

@@ -6,5 +6,6 @@ export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
 
 # global and detailed placement
 export PLACE_DENSITY = 0.55
+export POST_RESIZE_TCL = flow/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = flow/padding.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_done.tcl

@@ -47,10 +47,17 @@ proc count_instances {module times} {
 }
 count_instances $top 1
 
-puts [format "%-24s %9s %12s %12s %12s %12s" module instances cells_each flops_each cells_total flops_total]
-foreach module [lsort $modules] {
+# variants of one module, built for other parameters, count as that module
+foreach module $modules {
     if {![info exists instances($module)]} continue
+    set unit [regsub {__[0-9a-f]+$} $module {}]
     lassign [total $module] cells registers
-    puts [format "%-24s %9d %12d %12d %12d %12d" $module $instances($module) $cells $registers \
-        [expr {$cells * $instances($module)}] [expr {$registers * $instances($module)}]]
+    dict incr unit_instances $unit $instances($module)
+    dict incr unit_cells $unit [expr {$cells * $instances($module)}]
+    dict incr unit_flops $unit [expr {$registers * $instances($module)}]
+}
+puts [format "%-24s %9s %12s %12s" module instances cells flip-flops]
+foreach unit [lsort [dict keys $unit_instances]] {
+    puts [format "%-24s %9d %12d %12d" $unit [dict get $unit_instances $unit] \
+        [dict get $unit_cells $unit] [dict get $unit_flops $unit]]
 }

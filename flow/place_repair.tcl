@@ -1,0 +1,3 @@
+# setup repair after the placed design is buffered, with the tree still ideal
+estimate_parasitics -placement
+repair_timing_helper -setup
