@@ -34,7 +34,7 @@ PLACE_INPUTS = flow/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_repai
     flow/place_done.tcl
 
 .PHONY: kit synth synth-count do-synth do-synth-count floorplan do-floorplan place do-place \
-    congestion cts route gds picture check-floorplan check-floorplan-case check-flow check-withdrawn \
+    congestion mode-timing cts route gds picture check-floorplan check-floorplan-case check-flow check-withdrawn \
     equiv early function ci-flow ci clean-run
 
 # stages
@@ -80,6 +80,12 @@ do-place:
 congestion: place
 	@$(STAGE) $(STAMPS)/congestion.sum $(REPORTS)/3_place_congestion.rpt $(STAMPS)/place.sum \
 	    flow/congestion.tcl -- $(ORFS) run RUN_SCRIPT=flow/congestion.tcl RUN_LOG_NAME_STEM=3_place_congestion
+
+# placed timing in each sign-off mode
+mode-timing: place
+	$(ORFS) run RUN_SCRIPT=flow/mode_timing.tcl RUN_LOG_NAME_STEM=3_place_func MODE=func MODE_SDC=constraints/func.sdc
+	$(ORFS) run RUN_SCRIPT=flow/mode_timing.tcl RUN_LOG_NAME_STEM=3_place_shift MODE=shift MODE_SDC=constraints/shift.sdc
+	head -2 $(REPORTS)/3_place_timing_func.rpt $(REPORTS)/3_place_timing_shift.rpt
 
 cts route gds:
 	@echo "$@: not part of this milestone's flow yet" >&2; exit 1
@@ -127,10 +133,10 @@ equiv: place
 	    $(SLOW_LIB) $(KIT_LIB) -- $(RTL_FILES)
 
 early: place
-	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/$(RUN)_early
+	signoff run -j $(NUM_CORES) signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/$(RUN)_early
 
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff/$(RUN)_function
+	signoff run -j $(NUM_CORES) signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff/$(RUN)_function
 
 ci-flow: check-flow check-floorplan check-floorplan-case check-withdrawn equiv early
 
