@@ -1,0 +1,116 @@
+Dot-ID decoder verification
+===========================
+
+The decoder is verified by a self-checking top-level testbench that executes
+scripts made by a bit-accurate reference model. Both are written from the
+specification (Dot-ID decoder specification) and the interface document, by
+others than the authors of the RTL.
+
+Reference model
+---------------
+
+``model/dot_id_model.py`` computes, for a stream of input dots, a register
+state and a pattern table, the exact ``dot_out`` beats and the status
+counters. It follows the specification unit by unit: rectifier arithmetic,
+binning, row closing, collision placement, the 32-dot window, the sorted row
+buffers and neighbour offsets, the window start, scoring, both relaxation
+passes with the claim bitmap, and egress. ``model/test_model.py`` holds unit
+tests of the model on hand-worked examples (``python3 -m unittest discover -s
+model``).
+
+``model/make_cases.py`` writes one script per bench run into
+``tests/cases/``. The scripts are generated files and are committed with their
+generator; ``make cases`` rewrites them and ``python3 model/make_cases.py
+--check`` fails when a committed script differs from a fresh generation. The
+generator also fails when a run set stops reaching any of the rules it lists
+(each placement order, each window start, each row of the claim table and so
+on).
+
+Testbench
+---------
+
+``tb/dot_id_decoder_tb.sv`` drives both clocks, both resets, the register port
+as a four-phase host, and the dot input with optional random gaps. It compares
+every beat taken at ``dot_out`` with the script's expected beats in order, and
+checks the port rules of the interface document: data held while valid and not
+ready, no beat lost or repeated, no transfer while the logic behind a port is
+in reset, dot_in_ready low while CONTROL.enable is 0, and the handshake order
+of the register port. Every run has a watchdog, and ends with ``BENCH PASS``
+only when no check failed.
+
+Script operations are one 64-bit word each: register write and read (also
+with a reset of either domain in mid-access), input dot, expected beat,
+synchronization, reset of either domain, test mode, reset bypass, traffic
+shaping, the throughput measurement window and the latency read.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Content
+   * - ``test=workload``
+     - Rows 0 to 11 of a full projector band, identity transform, one frame
+       of 384 dots in scan order with no gaps. The throughput is measured over
+       rows 2 to 9 (FIGURE score_cycles_per_dot), then the latency is read
+       (FIGURE score_latency). This run gives the activity for power.
+   * - ``test=stalls +seed=1``
+     - Rows 4 to 8 with a rotated transform under random gaps on both streams
+       (70% valid, 60% then 30% ready): the interleaved frames of
+       ``test=frames`` unchanged, a dense frame, an empty frame and frames
+       with 50 to 100% of their dots, back to back.
+   * - ``test=store``
+     - Every dot of rows 12 to 15 in even columns (one macro a row), a sparse
+       row before a 64-dot row and a 40-dot row (unscored dots, rank held at
+       31), three dots in column 10 at 650, 690 and 670 px with neighbours in
+       the rows around them, two dots in one column, every placement position
+       of both halves at the row ends, full columns, late dots and dots out of
+       range on both sides.
+   * - ``test=frames``
+     - Interleaved rows with late dots, a frame whose last dot is out of
+       range, frames that store no dot (marker beats), 18 frames back to back
+       so that the frame number wraps, and rows closed only by the frame end.
+   * - ``test=claims``
+     - Rows with empty neighbours, so that the table's offsets set the scores:
+       the window start examples of the second review (a partial row with
+       zeroed slots, ranges spanning nine dots), lower limits on a fence,
+       disparities at both bounds, candidates at the window edges, a crowded
+       row, every row of the claim table, shared first and second candidates
+       in consecutive dots, and a claim at a frame end repeated first in the
+       next frame.
+   * - ``test=registers``
+     - Reset values and read-back of every register, unmapped words, the
+       boot load of the table and its read-back, a table write while running
+       (flag set and cleared), coefficient writes mid-frame without commit,
+       a commit during a frame, a commit cleared by a later write, counters
+       and their clearing, a non-identity transform.
+   * - ``test=core_reset``
+     - A core reset while a frame streams in, an access in the first cycle
+       after it, core resets during writes of CONTROL, DISP_MAX and a table
+       entry, and the window examples again after the reset (table and fences
+       kept).
+   * - ``test=reg_reset``
+     - A reg reset while a frame streams (the dots still match), reg resets
+       during writes at three delays, each followed by a read that accepts the
+       old or the new value, and an access right after each reset.
+   * - ``test=test_mode``
+     - Table writes under test_mode are not done (read-back and labels
+       unchanged), then the reset bypass.
+   * - ``test=random +seed=7``
+     - Rows 12 to 19, a rotated and mirrored transform, random thresholds,
+       random gaps, ten frames with near-duplicate and late dots, and a second
+       threshold set committed partway through.
+
+The runs take about 5 s together in the RTL simulator. The sign-off command
+runs them on the RTL, on the synthesized and final netlists, for coverage and
+for mutants.
+
+Own checks
+----------
+
+The sign-off command does not trace scan chains or simulate four-state reset,
+so the project has its own scripts for these; they are listed with their
+results in the run records.
