@@ -326,7 +326,7 @@ module dot_id_decoder
   logic [1:0][3:0][1:0][31:0]   pattern_read_data;
   logic                         batch_valid;
   logic                         batch_first;
-  logic [4:2]                   batch_slot;
+  logic [4:$clog2(SCORE_LANES)] batch_slot;
   logic [12:0]                  batch_x;
   logic [3:0][7:0]              batch_offset;
   dot_tag_t                     batch_tag;
@@ -341,6 +341,7 @@ module dot_id_decoder
     .clk(core_clk),
     .rst_n(core_reset_n),
     .test_enable(scan_en),
+    .memory_enable(memory_enable),
     .constellation_valid(constellation_valid),
     .constellation_data(constellation_data),
     .constellation_ready(constellation_ready),
