@@ -484,6 +484,12 @@ def rows_of(beats, rows):
     return indices[0], indices[-1]
 
 
+# Egress holds a row's last dot until it reads the next row, so the window runs from
+# the first dot of one row to the first dot of a later one: whole row periods.
+def row_periods(beats, first_row, end_row):
+    return rows_of(beats, [first_row])[0], rows_of(beats, [end_row])[0]
+
+
 # runs
 
 def workload():
@@ -497,7 +503,7 @@ def workload():
     script.traffic(100, 100)
     samples = scan_order(camera_view(projector, range(12), rng, smooth_disparity(70, 25, 700)))
     assert len(samples) == 12 * 32
-    script.frame(samples, measure=lambda beats: rows_of(beats, range(2, 10)))
+    script.frame(samples, measure=lambda beats: row_periods(beats, 2, 10))
     script.sync()
     script.latency()
     script.read_counters()

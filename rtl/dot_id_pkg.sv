@@ -1,7 +1,7 @@
 package dot_id_pkg;
 
   // sizing
-  localparam int SCORE_LANES = 8;
+  localparam int SCORE_LANES = 4;
   localparam int SCORE_BATCHES = 16 / SCORE_LANES;
   localparam int BANKS = 4;
 
