@@ -106,7 +106,10 @@ Every cell that is not plain logic stands behind a wrapper: ``sram_256x32``
 The sizing parameter is ``SCORE_LANES`` in ``dot_id_pkg``. The floorplan
 supports 8 (both ports of every bank feed a lane) and 4 (port 0 of every bank).
 A dot is scored every 16/SCORE_LANES cycles. The value is set from the cell
-counts of the first synthesis, as the run record of that synthesis shows.
+counts of the first synthesis: 43,589 cells at 8 lanes and 41,369 at 4, so
+SCORE_LANES is 4, the count nearer the 38,000 cells of the requirements (run
+record First synthesis). A dot is then scored every 4 cycles, and its top two
+candidates are registered at edge 9.
 
 The front end (ingress, rectifier, binner) runs at one dot per cycle, faster
 than scoring, so the band fills during a frame and the store holds the input.
@@ -648,9 +651,11 @@ address and control pins (west edge). Bank pairs are 100 um apart. Every macro
 input pin has its own final driver within about 20 um, because the pins allow a
 0.04 ns transition that no shared net meets.
 
-Port 0 of every bank feeds a lane in the middle channel. Port 1 of banks 0 and
-1 feeds lanes in the north channel, and port 1 of banks 2 and 3 lanes in the
-south channel. The merge tree runs along the middle channel to the east. The
+Port 0 of every bank feeds a lane in the middle channel, and the merge tree
+runs along the middle channel to the east. With four lanes the pattern macros'
+port 1 is never selected, so the north and south channels hold no lanes; at
+eight, port 1 of banks 0 and 1 would feed lanes in the north channel and port
+1 of banks 2 and 3 lanes in the south channel. The
 ingress, rectifier and binner sit at the west edge. The builder, relaxation,
 claim bitmap and egress sit around the store column and in the east strip. The
 register port and the clock entry sit in the north channel.
