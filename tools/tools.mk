@@ -11,11 +11,11 @@ SYNTH_DONT_USE = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_f
     sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dlx*
 SYNTH_EFFORT ?= high
 
-# synthesize OUT_DIR HIERARCHICAL
+# synthesize OUT_DIR HIERARCHICAL FILES
 define synthesize
 	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(1) SYNTH_HIERARCHICAL=$(2) NUM_CORES=$(NUM_CORES) \
 	SYNTH_LIBS="$(SLOW_LIB) $(KIT_LIB)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(KIT_LEF)" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_FILES="$(RTL_FILES)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_FILES="$(3)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_SDC=constraints/func.sdc SYNTH_SDC_DIR=/opt/signoff \
 	$(SYNTH_EXE) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 endef
