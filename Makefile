@@ -45,9 +45,15 @@ synth: kit
 	@$(STAGE) $(STAMPS)/synth.sum $(SYNTH_DIR)/$(DESIGN).v $(RTL_FILES) constraints/func.sdc \
 	    tools/synth.tcl tools/tools.mk $(BUILD)/flow/kit.sum -- $(MAKE) --no-print-directory do-synth
 
+# Synthesis reads a copy of the RTL, which the equivalence check reads too, so that both
+# see the same text while the sources move on.
+SOURCE_DIR = $(SYNTH_DIR)/source
+SOURCE_FILES = $(addprefix $(SOURCE_DIR)/,$(RTL_FILES))
+
 do-synth:
-	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
-	$(call synthesize,$(SYNTH_DIR),0)
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SOURCE_DIR)
+	cp --parents $(RTL_FILES) $(SOURCE_DIR)
+	$(call synthesize,$(SYNTH_DIR),0,$(SOURCE_FILES))
 
 synth-count: kit
 	@$(STAGE) $(STAMPS)/synth-count.sum $(RUN_DIR)/synth_hier/units.txt $(RTL_FILES) \
@@ -56,7 +62,7 @@ synth-count: kit
 
 do-synth-count:
 	rm -rf $(RUN_DIR)/synth_hier && mkdir -p $(RUN_DIR)/synth_hier
-	$(call synthesize,$(RUN_DIR)/synth_hier,1)
+	$(call synthesize,$(RUN_DIR)/synth_hier,1,$(RTL_FILES))
 	tclsh scripts/count_cells.tcl $(RUN_DIR)/synth_hier/cells.txt > $(RUN_DIR)/synth_hier/units.txt
 
 floorplan: synth
@@ -88,15 +94,17 @@ mode-timing: place
 	head -2 $(REPORTS)/3_place_timing_func.rpt $(REPORTS)/3_place_timing_shift.rpt
 
 cts route gds:
-	@echo "$@: not part of this milestone's flow yet" >&2; exit 1
+	@echo "$@: not in the flow yet" >&2; exit 1
 
 # views and checks
 LAYOUT_LEFS = $(TECH_LEF) $(CELL_LEF) $(KIT_LEF)
 PLACED_DEF = $(RESULTS)/3_place.def
 
+# RECORD names the run record that the picture belongs to
+RECORD ?= $(RUN)
 picture: place
-	mkdir -p runs/$(RUN)
-	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(PLACED_DEF) PICTURE=runs/$(RUN)/placed.png \
+	mkdir -p runs/$(RECORD)
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(PLACED_DEF) PICTURE=runs/$(RECORD)/placed.png \
 	    PICTURE_RESOLUTION=1.6 QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
 
 check-floorplan: place
@@ -130,7 +138,7 @@ check-withdrawn: place
 
 equiv: place
 	PNR_EXE=$(PNR_EXE) $(EQUIV_CMD) $(RUN_DIR)/equiv $(RESULTS)/3_place.odb $(SYNTH_DIR)/stages \
-	    $(SLOW_LIB) $(KIT_LIB) -- $(RTL_FILES)
+	    $(SLOW_LIB) $(KIT_LIB) -- $(SOURCE_FILES)
 
 early: place
 	signoff run -j $(NUM_CORES) signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/$(RUN)_early

@@ -14,7 +14,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
-# synthesis, done ahead of the flow
+# constraints
 export SDC_FILE = flow/flow.sdc
 
 # routing layers

@@ -2,6 +2,7 @@
 export FLOORPLAN_UTILIZATION = 46
 export FLOORPLAN_ASPECT = 1.6
 export FLOORPLAN_MARGIN = 4.6
+# The outline script sets both areas before the floorplan is made.
 export DIE_AREA = solved
 export CORE_AREA = solved
 export PRE_FLOORPLAN_TCL = flow/outline.tcl

@@ -5,7 +5,7 @@ set tech [[ord::get_db] getTech]
 lassign [keepout_box $block] left bottom right top
 
 # keep-out: no cells, and no block wiring on met1 to met4
-set blockage [odb::dbBlockage_create $block $left $bottom $right $top]
+odb::dbBlockage_create $block $left $bottom $right $top
 foreach name {met1 met2 met3 met4} {
     odb::dbObstruction_create $block [$tech findLayer $name] $left $bottom $right $top
 }

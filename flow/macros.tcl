@@ -24,9 +24,8 @@ set placed {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     set name [$inst getName]
-    if {[regexp {(?:^|[./])u_pattern_(b[0-3]_(?:lo|hi))[./]u_sram$} $name -> key]} {
-    } elseif {[regexp {(?:^|[./])u_store_([01])[./]u_sram$} $name -> key]} {
-    } else {
+    if {![regexp {(?:^|[./])u_pattern_(b[0-3]_(?:lo|hi))[./]u_sram$} $name -> key]
+            && ![regexp {(?:^|[./])u_store_([01])[./]u_sram$} $name -> key]} {
         utl::error FLW 101 "SRAM $name belongs to no known wrapper"
     }
     if {[dict exists $placed $key]} {

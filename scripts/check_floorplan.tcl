@@ -272,13 +272,14 @@ foreach name {VDD VSS} {
         foreach pin [$bterm getBPins] {
             foreach box [$pin getBoxes] {
                 if {[[$box getTechLayer] getName] ne "met5"} { fail "$name has a pin on [[$box getTechLayer] getName]" }
-                if {[$box xMin] == [$die xMin]} { dict incr sides west }
-                if {[$box xMax] == [$die xMax]} { dict incr sides east }
+                set y [expr {[$box yMin] + [$box yMax]}]
+                if {[$box xMin] == [$die xMin]} { dict set sides west $y 1 }
+                if {[$box xMax] == [$die xMax]} { dict set sides east $y 1 }
             }
         }
     }
     if {[dict exists $sides west] && [dict exists $sides east] && [dict size $sides] == 2} {
-        pass "$name pins are met5 strap ends, [dict get $sides west] on the west edge and [dict get $sides east] on the east edge"
+        pass "$name pins are met5 strap ends, [dict size [dict get $sides west]] on the west edge and [dict size [dict get $sides east]] on the east edge"
     } else {
         fail "$name pins are not met5 strap ends on the west and east edges"
     }

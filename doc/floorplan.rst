@@ -1,0 +1,255 @@
+Dot-ID decoder floorplan
+========================
+
+The decoder is one flat block on sky130hd with ten
+sky130_sram_1kbyte_1rw1r_32x256_8 macros of 479.78 by 397.50 um. The macros
+take about three quarters of the placed area, so the floorplan is laid out
+around them: two rows of five, with a middle channel between the rows for
+port 0 of every macro and north and south channels for port 1. The flow solves
+the outline again at every synthesis until RTL freeze fixes it. The figures
+below are those of a synthesis of the full RTL at eight lanes and of the
+floorplan that the flow built from it. At four lanes the outline shrinks with
+the cell area, and the rules stay as written here.
+
+Outline
+-------
+
+Utilization is the area of standard cells, taps and macros over the core less
+the keep-out:
+
+.. math::
+
+   U = \frac{A_{cells} + A_{taps} + A_{macros}}{A_{core} - A_{keep\text{-}out}}
+
+Flip-flops are counted at the area of the scan flip-flops that replace them
+after the floorplan, since every flip-flop becomes one. Taps are
+sky130_fd_sc_hd__tapvpwrvgnd_1, 0.46 um wide, one every 28 um of each row (a tap
+distance of 14 um), so they cover a share t = 0.46 / 28 = 1.64% of every row
+that is not under a macro. The free core area for a target U is then
+
+.. math::
+
+   A_{free} = \frac{A_{cells} + (1 - t) A_{macros}}{U - t}
+
+The outline has an aspect of 1.6, long side west to east. The core keeps a
+margin of 4.60 um (ten sites) at the west and east edges and 5.44 um (two rows)
+at the south and north edges. The keep-out is the east half of the south
+quarter of the outline, so the free area of a die of height H and width 1.6 H
+is
+
+.. math::
+
+   (1.6 H - 9.20)(H - 10.88) - (0.8 H - 4.60)(H / 4 - 5.44)
+
+which the flow solves for H, then rounds the core up to whole sites and rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Standard cells at synthesis, flip-flops as scan flip-flops
+     - 608,099 um2 (42,782 cells, 14,410 flip-flops)
+   * - Macros
+     - 1,907,126 um2
+   * - Target utilization
+     - 46%
+   * - Free core area, solved
+     - 5,599,750 um2
+   * - Die
+     - 3,212.18 by 2,010.08 um (aspect 1.598)
+   * - Core
+     - 4.60, 5.44 to 3,207.58, 2,004.64 um (6,963 sites by 735 rows)
+   * - Free core area, on the site and row grid
+     - 5,606,354 um2
+   * - Utilization at the floorplan, taps in
+     - 46.0% (40.3% of the whole core)
+   * - Utilization after placement
+     - 47.6% (41.6% of the whole core)
+
+The whole-core figure is the one that the sign-off command reports.
+
+Keep-out
+--------
+
+The fuse bank's keep-out runs from x = 1,606.32 to the east edge and from the
+south edge to y = 503.20 um. Its west and north edges lie on the nearest site
+and row boundaries to the half width and the quarter height. It holds a hard
+placement blockage and routing blockages on met1 to met4. The rows under it
+end at its west edge, and so does the first row above it, whose lower met1
+rail would otherwise reach into it. The met5 straps cross it.
+
+Macros
+------
+
+The north row stands R0, so its port-0 pins (din0, dout0) face the middle
+channel and its port-1 dout the north channel. The south row stands MX, so its
+port-0 pins also face the middle channel and its port-1 dout the south channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - x (um)
+     - North row, y = 1,293.80 um
+     - South row, y = 583.10 um
+   * - 1
+     - 173.88
+     - u_pattern_b0_lo
+     - u_pattern_b2_lo
+   * - 2
+     - 713.66
+     - u_pattern_b0_hi
+     - u_pattern_b2_hi
+   * - 3
+     - 1,293.44
+     - u_pattern_b1_lo
+     - u_pattern_b3_lo
+   * - 4
+     - 1,833.22
+     - u_pattern_b1_hi
+     - u_pattern_b3_hi
+   * - 5
+     - 2,413.00
+     - u_store_0
+     - u_store_1
+
+The halves of a bank stand 60 um apart and bank pairs 100 um apart, and the
+store column keeps the same 100 um from bank 1 and bank 3. The array is
+2,718.90 um wide. Of the 484 um that the core leaves beside it, 35% goes to the
+west strip and the rest to the east strip, which holds the builder,
+relaxation, claim bitmap and egress around the store column.
+
+The south row stands 80 um above the keep-out, for the capture flip-flops of
+u_store_1's port 1. The rows share the height left above the south row equally
+between the middle and north channels. Every macro's top edge lies 0.8 um above
+a multiple of 6.9 um (980.60 and 1,691.30 um), where macro columns of this kind
+routed cleanly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Size
+     - Contents
+   * - West strip
+     - 169.28 um wide
+     - ingress, rectifier, binner
+   * - Middle channel
+     - 313.20 um high
+     - the lanes on port 0, merge tree
+   * - North channel
+     - 313.34 um high
+     - register port, clock entry, lanes on port 1 of banks 0 and 1 at eight lanes
+   * - South channel
+     - 577.66 um high west of the keep-out, 79.90 um above it
+     - u_store_1's port-1 capture, lanes on port 1 of banks 2 and 3 at eight lanes
+   * - East strip
+     - 314.80 um wide
+     - builder, relaxation, claim bitmap, egress
+   * - Gaps between bank halves
+     - 60 um
+     - port-1 address of the low half, port-0 address and control of the high half
+   * - Gaps between bank pairs and to the store
+     - 100 um
+     -
+
+Each macro keeps a halo of 5 um, in which rows are cut. The placer fills the
+gaps between macros where they open onto the channels, and the routes of both
+rows then crowd those mouths. A soft placement blockage covers the first
+80 um of every gap at both ends, which keeps global placement out and still
+lets repair put drivers beside the pins.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Span
+   * - core_clk, core_rst_n
+     - north
+     - 10 um either side of the centre
+   * - reg_clk, reg_rst_n
+     - north
+     - 100 to 120 um west of the centre
+   * - cfg_req, cfg_we, cfg_addr, cfg_wdata, cfg_ack, cfg_rdata
+     - north
+     - 140 to 700 um west of the centre
+   * - dot_in_valid, dot_in_data, dot_in_last, dot_in_ready
+     - west
+     - 30% to 80% of the height
+   * - dot_out_valid, dot_out_data, dot_out_last, dot_out_ready
+     - east
+     - 100 um above the keep-out to 100 um below the north edge
+   * - scan_en, test_mode, scan_in, scan_out
+     - south
+     - 5% to 45% of the width
+
+Signal pins are on met2 (north and south) and met3 (west and east).
+
+Power grid
+----------
+
+The grid has met1 rails of 0.48 um along the rows, met4 straps of 1.6 um at a
+pitch of 27.14 um and met5 straps of 1.6 um at a pitch of 27.2 um. The met4
+straps stand only where no macro or keep-out is, that is in the channels and
+strips. The met5 straps run across the whole block, the keep-out included, and
+cross the met4 sides of each macro's vccd1 and vssd1 rings, where vias join
+them. The macros' vccd1 and vssd1 pins are on VDD and VSS. The supply pins are
+the met5 strap ends on the west and east edges: 73 for VDD and 74 for VSS on
+each edge.
+
+Each net has a met5 strap every 27.2 um, 73 in all. A strap of 3,212 um at
+0.0285 ohm per square and 1.6 um wide has 57.2 ohm end to end. Fed from both
+ends and loaded evenly, it drops I R / 8 at its middle, so the 3% limit
+(54 mV at 1.8 V) allows 7.5 mA a strap, or 0.55 A for the block, before the
+met4 straps and rails are counted. The ten macros draw 60 mW, and the logic's
+power comes from the workload at sign-off.
+
+Scan chains
+-----------
+
+Every flip-flop is swapped for its scan twin (sky130_fd_sc_hd__df* for
+sky130_fd_sc_hd__sdf* of the same drive) after the floorplan, with SCE on
+scan_en. After the first global placement the chains are stitched by location:
+the core is cut into stripes of 40 um from the south, the flip-flops are taken
+along each stripe in turn, west to east and back, and the core_clk flip-flops
+are split into eight chains of equal length. The reg_clk flip-flops form chain 8.
+A flip-flop whose output feeds only the data input of another on the same
+clock keeps that one as its successor. So the first stage of each synchronizer
+is always followed by its second stage, and no chain ends on a first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops
+   * - 0 to 7
+     - core_clk
+     - 1,789 to 1,792 each, 14,323 in all
+   * - 8
+     - reg_clk
+     - 87
+
+Routing layers
+--------------
+
+Signals route on met1 to met4, with the clock from met3 up. The power grid
+uses met4 and met5, and no signal uses met5.
+
+Checks
+------
+
+``make check-floorplan`` holds the floorplan and the placed layout to the
+figures above: the utilization and aspect, the keep-out's box, blockages and
+emptiness of cells and of met1 to met4 wiring, the edge of every pin, the
+macros' rows, columns, gaps, orientations and top-edge grid, the supply pins
+and a connected grid, the nine chains traced from scan_in to scan_out with one
+clock each and every synchronizer's first stage followed by its next stage,
+and the routing layers that the flow sets. ``make check-floorplan-case`` runs
+the same check on a copy of the placed layout with u_store_1 moved into the
+keep-out, and passes only if the check fails there.

@@ -1,0 +1,83 @@
+Placement runs
+==============
+
+Every run goes through synthesis, the floorplan and placement at the slow
+corner ss_100C_1v60, with scan flip-flops and clock gates in, 5% derates and
+375 ps of setup uncertainty, and with the clock tree still ideal. WNS and TNS
+are setup at the slow corner, hold is at the fast corner ff_n40C_1v95.
+Overflow is the trial global route's, in tracks over the adjusted capacity.
+No run is routed yet, so no DRC count exists. Area is the placed standard
+cells and taps, the macros' 1,907,126 um2 left out. Figures that rest on the
+SRAMs rest on their typical view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - first_place
+     - placement
+     - -0.735
+     - -3.551
+     - 0.110
+     - not run
+     - not routed
+     - 761,012
+   * - place_margin
+     - placement
+     - 1.335
+     - 0
+     - 0.132
+     - 835
+     - not routed
+     - 756,201
+   * - mouths_middle
+     - placement
+     - 1.162
+     - 0
+     - 0.048
+     - 401
+     - not routed
+     - 755,370
+   * - mouths_both
+     - placement
+     - 0.772
+     - 0
+     - 0.123
+     - 395
+     - not routed
+     - 751,590
+   * - store_builder_rtl
+     - placement
+     - -0.106 (func 0.578)
+     - -0.434 (func 0)
+     - 0.049
+     - 4,848
+     - not routed
+     - 758,768
+   * - density_040
+     - placement
+     - -0.619 (func 0.541)
+     - -8.572 (func 0)
+     - 0.044
+     - 922
+     - not routed
+     - 758,613
+   * - test_mode_bound
+     - placement
+     - 0.756 (func 0.756)
+     - 0
+     - 0.047
+     - 1,343
+     - not routed
+     - 753,332
+
+The records are Placed timing (first_place to place_margin), Channel mouths
+(place_margin to mouths_both) and Placement density (store_builder_rtl to
+test_mode_bound). The cell count of the first synthesis is in First synthesis.
