@@ -49,7 +49,8 @@ module cfg_bridge (
       end else begin
         acknowledge_level <= access_valid & access_done_pulse;
       end
-      assert (!(access_valid && acknowledge_level));
+      // invariants hold once the reset has a known level, which a four-state start lacks
+      assert (core_rst_n !== 1'b1 || !(access_valid && acknowledge_level));
     end
   end
 

@@ -480,7 +480,8 @@ module cfg_regs
       end else begin
         table_request <= access_valid & table_access;
       end
-      assert (!table_done_pulse || table_request);
+      // invariants hold once the reset has a known level, which a four-state start lacks
+      assert (rst_n !== 1'b1 || !table_done_pulse || table_request);
     end
   end
 

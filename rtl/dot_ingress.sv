@@ -104,7 +104,8 @@ module dot_ingress
       end
       fill <= fill_next;
       camera_valid <= fill_next != 5'd0;
-      assert (!port_beat || fill < 5'(DEPTH));
+      // invariants hold once the reset has a known level, which a four-state start lacks
+      assert (rst_n !== 1'b1 || !port_beat || fill < 5'(DEPTH));
     end
   end
 

@@ -538,10 +538,11 @@ module dot_store
       end
 
       // row states keep reads and writes apart
-      assert (!(writeback_leave && writeback_hold.row_done) || {1'b0, writeback_hold.row} == relaxed_count);
-      assert (!(place && stream_pop[1] && egress_data.row_last && stream_row[1][2:0] == hold_row[2:0]));
+      // invariants hold once the reset has a known level, which a four-state start lacks
+      assert (rst_n !== 1'b1 || !(writeback_leave && writeback_hold.row_done) || {1'b0, writeback_hold.row} == relaxed_count);
+      assert (rst_n !== 1'b1 || !(place && stream_pop[1] && egress_data.row_last && stream_row[1][2:0] == hold_row[2:0]));
       for (int m = 0; m < 2; m++) begin
-        assert (!(memory_port0_select[m] && memory_port0_write[m] && memory_port1_select[m]
+        assert (rst_n !== 1'b1 || !(memory_port0_select[m] && memory_port0_write[m] && memory_port1_select[m]
                   && memory_port0_address[m] == memory_port1_address[m]));
       end
     end

@@ -140,8 +140,9 @@ module rectifier
       end
       frames_open <= frames_open + {4'd0, take && camera_data.last} - {4'd0, frame_sent_pulse};
       commit_apply_pulse <= hold && frames_open == 5'd0 && !commit_apply_pulse;
-      assert (!frame_sent_pulse || frames_open != 5'd0);
-      assert (!(take && camera_data.last) || frame_sent_pulse || frames_open != 5'd31);
+      // invariants hold once the reset has a known level, which a four-state start lacks
+      assert (rst_n !== 1'b1 || !frame_sent_pulse || frames_open != 5'd0);
+      assert (rst_n !== 1'b1 || !(take && camera_data.last) || frame_sent_pulse || frames_open != 5'd31);
     end
   end
 

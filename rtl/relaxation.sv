@@ -299,8 +299,9 @@ module relaxation
     end else begin
       held_valid <= arrival_dot | (held_valid & ~held_leaves);
       finish_valid <= held_leaves;
-      assert (!(held_valid && !held.row_last && arrival_valid) || (arrival.dot && arrival.row == held.row && arrival.index == held.index + 5'd1));
-      assert (!arrival_empty || arrival.row_last);
+      // invariants hold once the reset has a known level, which a four-state start lacks
+      assert (rst_n !== 1'b1 || !(held_valid && !held.row_last && arrival_valid) || (arrival.dot && arrival.row == held.row && arrival.index == held.index + 5'd1));
+      assert (rst_n !== 1'b1 || !arrival_empty || arrival.row_last);
     end
   end
 
@@ -413,7 +414,7 @@ module relaxation
         end else if (issue_done && pass_slot == 2'(slot)) begin
           slot_ready[slot] <= 1'b0;
         end
-        assert (!(empty_close || dot_close) || !slot_ready[slot]);
+        assert (rst_n !== 1'b1 || !(empty_close || dot_close) || !slot_ready[slot]);
       end
     end
 
@@ -580,8 +581,8 @@ module relaxation
         queue_head <= next_of_three(queue_head);
       end
       queue_count <= queue_count + 2'(decide_busy) - 2'(queue_pop);
-      assert (3'(queue_count) + 3'(lookup_busy) + 3'(decide_busy) <= 3'(QUEUE_DEPTH));
-      assert (!clear_pulse || (!claim_valid && !lookup_valid));
+      assert (rst_n !== 1'b1 || 3'(queue_count) + 3'(lookup_busy) + 3'(decide_busy) <= 3'(QUEUE_DEPTH));
+      assert (rst_n !== 1'b1 || !clear_pulse || (!claim_valid && !lookup_valid));
     end
   end
 

@@ -166,8 +166,9 @@ module score_issue
         row_start <= constellation_data.tag.row_last;
       end
       credits <= credits - 2'(accept & row_start) + 2'(relax_row_free_pulse);
-      assert (!(relax_row_free_pulse && credits == 2'd3 && !(accept && row_start)));
-      assert (!(accept && row_start && credits == 2'd0));
+      // invariants hold once the reset has a known level, which a four-state start lacks
+      assert (rst_n !== 1'b1 || !(relax_row_free_pulse && credits == 2'd3 && !(accept && row_start)));
+      assert (rst_n !== 1'b1 || !(accept && row_start && credits == 2'd0));
     end
   end
 
