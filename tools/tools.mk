@@ -3,6 +3,7 @@ SYNTH_EXE ?= gatesyn
 PNR_EXE ?= /usr/local/bin/laypnr
 SIM_EXE ?= poppy
 EQUIV_EXE ?= eqcheck
+TOOL_COMMANDS = $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE)
 
 # synthesis
 # Flip-flops become their scan twins in the layout, so synthesis uses none of them, nor
@@ -25,3 +26,6 @@ ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE)
 
 # equivalence of the placed netlist with the RTL
 EQUIV_CMD = tools/equiv.sh
+
+# netlist simulation with the kit's cell models
+NETLIST_SIM = tools/netlist_sim.sh
