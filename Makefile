@@ -35,7 +35,7 @@ PLACE_INPUTS = flow/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_repai
 
 .PHONY: kit synth synth-count do-synth do-synth-count floorplan do-floorplan place do-place \
     congestion mode-timing cts route gds picture check-floorplan check-floorplan-case check-flow check-withdrawn \
-    equiv early function ci-flow ci clean-run
+    equiv early function ci-flow tools ci clean-run
 
 # stages
 kit:
@@ -148,8 +148,66 @@ function:
 
 ci-flow: check-flow check-floorplan check-floorplan-case check-withdrawn equiv early
 
+tools:
+	@for tool in $(TOOL_COMMANDS) openroad signoff tclsh; do \
+	    command -v $$tool > /dev/null || { echo "missing: $$tool"; exit 1; }; done
+
 ci:
 	scripts/ci.sh
 
 clean-run:
 	rm -rf $(RUN_DIR)
+
+# own checks of the netlists: scan shift, four-state reset, workload latency
+# They read the layout of RUN as it stands and never start the flow, so a missing layout fails.
+CHECKS = $(BUILD)/checks/$(RUN)
+CELL_MODELS = $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODEL = tb/models/$(SRAM).v
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+PLACED_NETLIST = $(CHECKS)/placed.v
+CHECK_ENV = LAYOUT_LEFS="$(LAYOUT_LEFS)" NETLIST_SIM=$(NETLIST_SIM) SIM_EXE=$(SIM_EXE) \
+    CELL_MODELS=$(CELL_MODELS) SRAM_MODEL=$(SRAM_MODEL)
+
+.PHONY: check-scan check-reset check-latency check-scan-case check-reset-case
+
+$(PLACED_NETLIST): $(PLACED_DEF) scripts/def_netlist.tcl
+	mkdir -p $(CHECKS)
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" NETLIST_DEF=$(PLACED_DEF) NETLIST_OUT=$@ \
+	    openroad -no_init -exit scripts/def_netlist.tcl > $(CHECKS)/placed_netlist.log 2>&1 \
+	    || { tail -5 $(CHECKS)/placed_netlist.log; rm -f $@; exit 1; }
+
+check-scan: $(PLACED_NETLIST)
+	$(CHECK_ENV) scripts/check_scan.sh $(PLACED_NETLIST) $(CHECKS)/scan
+
+check-reset: $(PLACED_NETLIST)
+	$(CHECK_ENV) scripts/check_reset.sh $(SYNTH_NETLIST) $(CHECKS)/reset_synth
+	$(CHECK_ENV) scripts/check_reset.sh $(PLACED_NETLIST) $(CHECKS)/reset_placed
+
+# both netlists of one run must give the same latency
+check-latency: $(PLACED_NETLIST)
+	$(CHECK_ENV) scripts/check_latency.sh synthesized $(SYNTH_NETLIST) $(CHECKS)/latency_synth
+	$(CHECK_ENV) scripts/check_latency.sh placed $(PLACED_NETLIST) $(CHECKS)/latency_placed
+	@test "$$(cat $(CHECKS)/latency_synth/score_latency)" = "$$(cat $(CHECKS)/latency_placed/score_latency)" \
+	    || { echo "FAIL: the synthesized and placed netlists differ in score_latency"; exit 1; }
+
+# the checks must fail on a chain with one link cut and on dot_out_valid without its reset
+check-scan-case: $(PLACED_NETLIST)
+	mkdir -p $(CHECKS)/cases
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" CASE_NETLIST=$(PLACED_NETLIST) CASE_OUT=$(CHECKS)/cases/scan_link_cut.v \
+	    openroad -no_init -exit tests/cases/scan_link_cut.tcl > $(CHECKS)/cases/scan_link_cut.log 2>&1 \
+	    || { tail -5 $(CHECKS)/cases/scan_link_cut.log; exit 1; }
+	grep "^cut " $(CHECKS)/cases/scan_link_cut.log
+	! $(CHECK_ENV) scripts/check_scan.sh $(CHECKS)/cases/scan_link_cut.v $(CHECKS)/cases/scan_link_cut \
+	    > $(CHECKS)/cases/scan_link_cut.txt
+	grep "^FAIL: chain [0-9]* stops after" $(CHECKS)/cases/scan_link_cut.txt
+	grep "^FAIL: chain [0-9]* never gives the pattern back" $(CHECKS)/cases/scan_link_cut.txt
+
+check-reset-case: $(PLACED_NETLIST)
+	mkdir -p $(CHECKS)/cases
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" CASE_NETLIST=$(PLACED_NETLIST) CASE_OUT=$(CHECKS)/cases/output_reset_removed.v \
+	    openroad -no_init -exit tests/cases/output_reset_removed.tcl > $(CHECKS)/cases/output_reset_removed.log 2>&1 \
+	    || { tail -5 $(CHECKS)/cases/output_reset_removed.log; exit 1; }
+	grep "^removed " $(CHECKS)/cases/output_reset_removed.log
+	! $(CHECK_ENV) scripts/check_reset.sh $(CHECKS)/cases/output_reset_removed.v \
+	    $(CHECKS)/cases/output_reset_removed > $(CHECKS)/cases/output_reset_removed.txt
+	grep "^FAIL: dot_out_valid is " $(CHECKS)/cases/output_reset_removed.txt

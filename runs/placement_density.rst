@@ -63,10 +63,11 @@ analysis, and their view met the clock in both runs.
      - 0.756
      - 17.523
 
-test_mode_bound is the current layout. Its floorplan check passed, the placed
-netlist was proved equal to the RTL with scan_en held low, and the early
-sign-off run passed its constraint and tap checks. Its closest core_clk paths,
-with 0.76 to 0.91 ns of slack before the clock tree, are these:
+test_mode_bound passed the floorplan check. Its equivalence check ended without
+an answer, because score_issue was edited between synthesis and the writing of
+the reference; synthesis now reads a copy of the RTL that the check reads too.
+Its closest core_clk paths, with 0.76 to 0.91 ns of slack before the clock tree,
+are these:
 
 .. list-table::
    :header-rows: 1

@@ -77,7 +77,16 @@ SRAMs rest on their typical view and are estimates.
      - 1,343
      - not routed
      - 753,332
+   * - four_lanes
+     - placement
+     - 1.242 (func 1.242)
+     - 0
+     - 0.050
+     - 291
+     - not routed
+     - 714,286
 
 The records are Placed timing (first_place to place_margin), Channel mouths
-(place_margin to mouths_both) and Placement density (store_builder_rtl to
-test_mode_bound). The cell count of the first synthesis is in First synthesis.
+(place_margin to mouths_both), Placement density (store_builder_rtl to
+test_mode_bound) and Four lanes. The cell count of the first synthesis is in
+First synthesis. All runs but four_lanes are at eight lanes.
