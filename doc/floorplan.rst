@@ -7,9 +7,8 @@ take about three quarters of the placed area, so the floorplan is laid out
 around them: two rows of five, with a middle channel between the rows for
 port 0 of every macro and north and south channels for port 1. The flow solves
 the outline again at every synthesis until RTL freeze fixes it. The figures
-below are those of a synthesis of the full RTL at eight lanes and of the
-floorplan that the flow built from it. At four lanes the outline shrinks with
-the cell area, and the rules stay as written here.
+below are those of the synthesis of the full RTL at four lanes and of the
+floorplan that the flow built from it (run record Four lanes).
 
 Outline
 -------
@@ -49,31 +48,31 @@ which the flow solves for H, then rounds the core up to whole sites and rows.
    * - Figure
      - Value
    * - Standard cells at synthesis, flip-flops as scan flip-flops
-     - 608,099 um2 (42,782 cells, 14,410 flip-flops)
+     - 573,837 um2 (40,833 cells, 13,560 flip-flops)
    * - Macros
      - 1,907,126 um2
    * - Target utilization
      - 46%
    * - Free core area, solved
-     - 5,599,750 um2
+     - 5,522,506 um2
    * - Die
-     - 3,212.18 by 2,010.08 um (aspect 1.598)
+     - 3,190.10 by 1,993.76 um (aspect 1.600)
    * - Core
-     - 4.60, 5.44 to 3,207.58, 2,004.64 um (6,963 sites by 735 rows)
+     - 4.60, 5.44 to 3,185.50, 1,988.32 um (6,915 sites by 729 rows)
    * - Free core area, on the site and row grid
-     - 5,606,354 um2
+     - 5,524,446 um2
    * - Utilization at the floorplan, taps in
      - 46.0% (40.3% of the whole core)
    * - Utilization after placement
-     - 47.6% (41.6% of the whole core)
+     - 47.5% (41.6% of the whole core)
 
 The whole-core figure is the one that the sign-off command reports.
 
 Keep-out
 --------
 
-The fuse bank's keep-out runs from x = 1,606.32 to the east edge and from the
-south edge to y = 503.20 um. Its west and north edges lie on the nearest site
+The fuse bank's keep-out runs from x = 1,595.28 to the east edge and from the
+south edge to y = 497.76 um. Its west and north edges lie on the nearest site
 and row boundaries to the half width and the quarter height. It holds a hard
 placement blockage and routing blockages on met1 to met4. The rows under it
 end at its west edge, and so does the first row above it, whose lower met1
@@ -91,39 +90,39 @@ port-0 pins also face the middle channel and its port-1 dout the south channel.
 
    * - Column
      - x (um)
-     - North row, y = 1,293.80 um
+     - North row, y = 1,280.00 um
      - South row, y = 583.10 um
    * - 1
-     - 173.88
+     - 166.52
      - u_pattern_b0_lo
      - u_pattern_b2_lo
    * - 2
-     - 713.66
+     - 706.30
      - u_pattern_b0_hi
      - u_pattern_b2_hi
    * - 3
-     - 1,293.44
+     - 1,286.08
      - u_pattern_b1_lo
      - u_pattern_b3_lo
    * - 4
-     - 1,833.22
+     - 1,825.86
      - u_pattern_b1_hi
      - u_pattern_b3_hi
    * - 5
-     - 2,413.00
+     - 2,405.64
      - u_store_0
      - u_store_1
 
 The halves of a bank stand 60 um apart and bank pairs 100 um apart, and the
 store column keeps the same 100 um from bank 1 and bank 3. The array is
-2,718.90 um wide. Of the 484 um that the core leaves beside it, 35% goes to the
+2,718.90 um wide. Of the 462 um that the core leaves beside it, 35% goes to the
 west strip and the rest to the east strip, which holds the builder,
 relaxation, claim bitmap and egress around the store column.
 
-The south row stands 80 um above the keep-out, for the capture flip-flops of
-u_store_1's port 1. The rows share the height left above the south row equally
+The south row stands at least 80 um above the keep-out, for the capture
+flip-flops of u_store_1's port 1. The rows share the height left above the south row equally
 between the middle and north channels. Every macro's top edge lies 0.8 um above
-a multiple of 6.9 um (980.60 and 1,691.30 um), where macro columns of this kind
+a multiple of 6.9 um (980.60 and 1,677.50 um), where macro columns of this kind
 routed cleanly.
 
 .. list-table::
@@ -133,19 +132,19 @@ routed cleanly.
      - Size
      - Contents
    * - West strip
-     - 169.28 um wide
+     - 161.92 um wide
      - ingress, rectifier, binner
    * - Middle channel
-     - 313.20 um high
+     - 299.40 um high
      - the lanes on port 0, merge tree
    * - North channel
-     - 313.34 um high
+     - 310.82 um high
      - register port, clock entry, lanes on port 1 of banks 0 and 1 at eight lanes
    * - South channel
-     - 577.66 um high west of the keep-out, 79.90 um above it
+     - 577.66 um high west of the keep-out, 85.34 um above it
      - u_store_1's port-1 capture, lanes on port 1 of banks 2 and 3 at eight lanes
    * - East strip
-     - 314.80 um wide
+     - 300.08 um wide
      - builder, relaxation, claim bitmap, egress
    * - Gaps between bank halves
      - 60 um
@@ -199,13 +198,13 @@ straps stand only where no macro or keep-out is, that is in the channels and
 strips. The met5 straps run across the whole block, the keep-out included, and
 cross the met4 sides of each macro's vccd1 and vssd1 rings, where vias join
 them. The macros' vccd1 and vssd1 pins are on VDD and VSS. The supply pins are
-the met5 strap ends on the west and east edges: 73 for VDD and 74 for VSS on
+the met5 strap ends on the west and east edges: 72 for VDD and 73 for VSS on
 each edge.
 
-Each net has a met5 strap every 27.2 um, 73 in all. A strap of 3,212 um at
-0.0285 ohm per square and 1.6 um wide has 57.2 ohm end to end. Fed from both
+Each net has a met5 strap every 27.2 um, 72 of VDD. A strap of 3,190 um at
+0.0285 ohm per square and 1.6 um wide has 56.8 ohm end to end. Fed from both
 ends and loaded evenly, it drops I R / 8 at its middle, so the 3% limit
-(54 mV at 1.8 V) allows 7.5 mA a strap, or 0.55 A for the block, before the
+(54 mV at 1.8 V) allows 7.6 mA a strap, or 0.55 A for the block, before the
 met4 straps and rails are counted. The ten macros draw 60 mW, and the logic's
 power comes from the workload at sign-off.
 
@@ -230,7 +229,7 @@ is always followed by its second stage, and no chain ends on a first stage.
      - Flip-flops
    * - 0 to 7
      - core_clk
-     - 1,789 to 1,792 each, 14,323 in all
+     - 1,684 to 1,685 each, 13,473 in all
    * - 8
      - reg_clk
      - 87
