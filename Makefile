@@ -185,9 +185,11 @@ check-reset: $(PLACED_NETLIST)
 
 # both netlists of one run must give the same latency
 check-latency: $(PLACED_NETLIST)
-	$(CHECK_ENV) scripts/check_latency.sh synthesized $(SYNTH_NETLIST) $(CHECKS)/latency_synth
-	$(CHECK_ENV) scripts/check_latency.sh placed $(PLACED_NETLIST) $(CHECKS)/latency_placed
-	@test "$$(cat $(CHECKS)/latency_synth/score_latency)" = "$$(cat $(CHECKS)/latency_placed/score_latency)" \
+	@status=0; \
+	$(CHECK_ENV) scripts/check_latency.sh synthesized $(SYNTH_NETLIST) $(CHECKS)/latency_synth || status=1; \
+	$(CHECK_ENV) scripts/check_latency.sh placed $(PLACED_NETLIST) $(CHECKS)/latency_placed || status=1; \
+	[ $$status -eq 0 ] || exit 1; \
+	test "$$(cat $(CHECKS)/latency_synth/score_latency)" = "$$(cat $(CHECKS)/latency_placed/score_latency)" \
 	    || { echo "FAIL: the synthesized and placed netlists differ in score_latency"; exit 1; }
 
 # the checks must fail on a chain with one link cut and on dot_out_valid without its reset
