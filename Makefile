@@ -2,6 +2,11 @@ DESIGN = dot_id_decoder
 RUN ?= base
 NUM_CORES ?= 8
 
+# installed kit and flow
+export PDK_ROOT ?= /opt/pdk
+export PDK ?= sky130A
+export FLOW_HOME ?= /opt/orfs/flow
+
 include tools/tools.mk
 
 BUILD = build
