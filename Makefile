@@ -218,3 +218,14 @@ check-reset-case: $(PLACED_NETLIST)
 	! $(CHECK_ENV) scripts/check_reset.sh $(CHECKS)/cases/output_reset_removed.v \
 	    $(CHECKS)/cases/output_reset_removed > $(CHECKS)/cases/output_reset_removed.txt
 	grep "^FAIL: dot_out_valid is " $(CHECKS)/cases/output_reset_removed.txt
+
+# reference model and bench scripts
+.PHONY: cases check-cases model-test
+cases:
+	python3 model/make_cases.py
+
+check-cases:
+	python3 model/make_cases.py --check
+
+model-test:
+	python3 -m unittest discover -s model
