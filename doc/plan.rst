@@ -47,7 +47,8 @@ Pipeline
 --------
 
 Data moves west to east through the units below. Every unit is one module in
-one file. Rates are for the sustained workload with eight scoring lanes.
+one file. Rates are for the sustained workload with the four scoring lanes
+that SCORE_LANES sets.
 
 .. list-table::
    :header-rows: 1
@@ -76,14 +77,14 @@ one file. Rates are for the sustained workload with eight scoring lanes.
    * - ``score_issue``
      - Window fence table, window start, pattern addresses for each batch,
        table access from the register port
-     - 1 dot per 2 cycles
+     - 1 dot per 16/SCORE_LANES cycles
    * - ``score_lane`` x SCORE_LANES
      - Capture of one 64-bit entry, sum of absolute offset differences,
        disparity window check
      - 1 candidate per cycle
    * - ``candidate_merge``
      - Top two of the lanes each cycle, then top two of the 16 candidates
-     - 1 dot per 2 cycles
+     - 1 dot per 16/SCORE_LANES cycles
    * - ``relaxation``
      - Row window, neighbour support (pass 1), claim and resolution
        (pass 2), write-back
@@ -237,7 +238,7 @@ so two accesses in one cycle never meet on one address, and a read and a write
 of one address never fall in one cycle. The order in which the store grants
 the ports is free and changes no output.
 
-.. list-table:: Worst cases per macro and port (8 lanes, one dot every 2 cycles)
+.. list-table:: Worst cases per macro and port (at most one dot every 2 cycles)
    :header-rows: 1
 
    * - Case
