@@ -620,6 +620,13 @@ def stalls():
         script.frame(samples or [rectified_dot(ROTATED, 1000, row_centre(row), rng)])
     script.sync()
     script.read_counters()
+
+    # dots in the last row under a slow output, so the frame end meets a full output queue
+    script.load_rows({ROWS - 1: [(0, 0)] * SLOTS})
+    script.traffic(70, 10)
+    last_rng = random.Random(304)
+    script.frame([rectified_dot(ROTATED, 100 + 120 * k, row_centre(ROWS - 1), last_rng) for k in range(12)])
+    script.sync()
     script.latency()
     script.end()
     return script
@@ -708,6 +715,25 @@ def store():
     script.sync()
     script.read_counters(clear=True)
 
+    # write-backs against an ingest burst
+    # The input pauses on register reads while rows 10 to 12 are relaxed, then 64 dots in
+    # even columns of rows 16 and 17 write macro 0 in every cycle, so a write-back to it waits
+    # and its queue fills. The two pauses meet pass 2 of different rows. Row 14 adds
+    # write-backs on macro 0 at the frame end, while both read streams use it.
+    script.load_rows({17: [(0, 0)] * SLOTS})
+    burst_rng = random.Random(507)
+    relaxed = scan_order(camera_view(projector, [10, 11, 12, 13], burst_rng, flat, noise=2, spread=20))
+    relaxed += [rectified_dot(IDENTITY, 64 * column + 20, row_centre(14), burst_rng) for column in range(1, 16, 2)]
+    burst = [
+        rectified_dot(IDENTITY, 64 * column + 20, row_centre(row), burst_rng)
+        for row in (16, 17) for column in range(0, 64, 2)
+    ]
+    for reads in (7, 12):
+        pause = {len(relaxed) + 1: lambda s, count=reads: [s.read(ADDR_VERSION) for _ in range(count)]}
+        script.frame(relaxed + burst, between=pause)
+        script.sync()
+    script.read_counters()
+
     # late and out-of-range dots through an offset transform
     shifted = Transform(0x10000, 0, pixels(16), 0, 0x10000, -pixels(16))
     script.commit(shifted.registers())
@@ -739,6 +765,7 @@ ROW_STEP_10 = 10
 ROW_CLAIMS = 14
 ROW_FEW = 18
 ROW_EDGES = 22
+ROW_SIX = (26, 28, 30)
 
 
 def crowded_row():
@@ -775,6 +802,15 @@ def edges_row():
 
 def few_row():
     return isolated_row([(1000 + 100 * slot, 901 + slot, 4 * slot) for slot in range(5)])
+
+
+# one projector dot every 400 px, so each camera dot has a single candidate; the last
+# row also holds a pair at 3000 px for one ID that three dots want
+def six_row(row):
+    entries = [(300 + 400 * slot, 100 + 8 * (row - ROW_SIX[0]) + slot, 0) for slot in range(6)]
+    if row == ROW_SIX[-1]:
+        entries += [(3000, 145, 0), (3003, 146, 8)]
+    return isolated_row(entries)
 
 
 def claims_row():
@@ -870,6 +906,7 @@ def claims():
         ROW_FEW: few_row(),
         ROW_EDGES: edges_row(),
     })
+    script.load_rows({row: six_row(row) for row in ROW_SIX})
     script.commit(WIDE.registers())
     script.write(ADDR_CONTROL, 1)
 
@@ -891,6 +928,20 @@ def claims():
     script.frame(claim_samples(rng, [2660, 2661, 460]))
     script.sync()
     script.read_counters()
+
+    # Rows of exactly six dots, so dots 4 and 5 leave pass 1 in consecutive cycles. The three
+    # rows fall in the three window slots of relaxation whatever the frame count.
+    claim_rng = random.Random(607)
+    six = [rectified_dot(IDENTITY, 560 + 400 * slot, row_centre(row), claim_rng) for row in ROW_SIX for slot in range(6)]
+    result = script.frame(six)
+    expected = [100 + 8 * (row - ROW_SIX[0]) + slot for row in ROW_SIX for slot in range(6)]
+    assert [label_of(result, six, index) for index in range(len(six))] == expected
+
+    # a claim two dots back comes from the bitmap, not from the bypass
+    owned = [rectified_dot(IDENTITY, x, row_centre(ROW_SIX[-1]), claim_rng) for x in (3260, 3261, 3262)]
+    result = script.frame(owned)
+    assert [label_of(result, owned, index) for index in range(3)] == [145, 146, 0]
+    script.sync()
 
     # a confidence floor that only supported dots pass
     script.commit([(ADDR_CONF_MIN, 13)])
@@ -1071,6 +1122,10 @@ def core_reset():
     script.write_core_reset(1, ADDR_CONTROL, 1)
     script.read(ADDR_CONTROL)
     script.write_core_reset(4, ADDR_DISP_MAX, WIDE.values[ADDR_DISP_MAX])
+    script.read(ADDR_DISP_MAX)
+    # At 17 cycles the core has done the write and its acknowledge is still crossing to
+    # the reg side, so the request has to stay up for the core to repeat it after the reset.
+    script.write_core_reset(17, ADDR_DISP_MAX, pixels(300))
     script.read(ADDR_DISP_MAX)
     script.read(ADDR_CONTROL)
     script.write(ADDR_CONTROL, 1)
