@@ -36,11 +36,15 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.mk flow/flow.sdc constraints/fu
     flow/outline.tcl flow/keepout.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
     flow/tapcell.tcl flow/pdn.tcl flow/floorplan_done.tcl
 PLACE_INPUTS = flow/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/padding.tcl \
-    flow/place_done.tcl
+    flow/sram_pin_buffers.tcl flow/place_done.tcl
+CTS_INPUTS = flow/cts.mk flow/cts_repair.tcl flow/clock_report.tcl flow/flow.sdc constraints/func.sdc
+GRT_INPUTS = flow/route.mk flow/global_route_done.tcl
+ROUTE_INPUTS = flow/route.mk flow/detail_route_done.tcl flow/fillcell_done.tcl
+GDS_INPUTS = flow/final.mk flow/final_done.tcl flow/stream_tech.tcl scripts/gds_pins.py
 
 .PHONY: kit synth synth-count do-synth do-synth-count floorplan do-floorplan place do-place \
-    congestion mode-timing cts route gds picture check-floorplan check-floorplan-case check-flow check-withdrawn \
-    equiv early function ci-flow tools ci clean-run
+    congestion mode-timing cts grt route gds do-gds picture check-floorplan check-floorplan-case check-flow check-withdrawn \
+    equiv early function ci-flow tools ci clean-run signoff handoff
 
 # stages
 kit:
@@ -98,8 +102,32 @@ mode-timing: place
 	$(ORFS) run RUN_SCRIPT=flow/mode_timing.tcl RUN_LOG_NAME_STEM=3_place_shift MODE=shift MODE_SDC=constraints/shift.sdc
 	head -2 $(REPORTS)/3_place_timing_func.rpt $(REPORTS)/3_place_timing_shift.rpt
 
-cts route gds:
-	@echo "$@: not in the flow yet" >&2; exit 1
+cts: place
+	@$(STAGE) $(STAMPS)/cts.sum $(RESULTS)/4_cts.def $(STAMPS)/place.sum $(CTS_INPUTS) \
+	    -- $(ORFS) do-cts
+
+grt: cts
+	@$(STAGE) $(STAMPS)/grt.sum $(RESULTS)/5_1_grt.def $(STAMPS)/cts.sum $(GRT_INPUTS) \
+	    -- $(ORFS) do-grt
+
+route: grt
+	@$(STAGE) $(STAMPS)/route.sum $(RESULTS)/5_route.def $(STAMPS)/grt.sum $(ROUTE_INPUTS) \
+	    -- $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The stream takes a copy of the platform's layer map in which metal fill goes to the
+# kit's fill layers.
+STREAM_TECH = $(RUN_DIR)/objects/stream.lyt
+gds: route
+	@$(STAGE) $(STAMPS)/gds.sum $(RESULTS)/6_final.gds $(STAMPS)/route.sum $(GDS_INPUTS) \
+	    -- $(MAKE) --no-print-directory do-gds
+
+do-gds:
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-finish
+	mkdir -p $(dir $(STREAM_TECH))
+	tclsh flow/stream_tech.tcl $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(STREAM_TECH)
+	$(ORFS) do-gds KLAYOUT_TECH_FILE=$(abspath $(STREAM_TECH))
+	klayout -zz -r scripts/gds_pins.py -rd gds=$(RESULTS)/6_final.gds
 
 # views and checks
 LAYOUT_LEFS = $(TECH_LEF) $(CELL_LEF) $(KIT_LEF)
@@ -141,6 +169,30 @@ check-withdrawn: place
 	! grep -l "$(WITHDRAWN)" $(SYNTH_DIR)/$(DESIGN).v $(RESULTS)/1_2_yosys.v $(PLACED_DEF) $(KIT_DIR)/*
 	@echo "no netlist, layout or kit view holds $(WITHDRAWN)"
 
+# whole sign-off of the routed layout, then the own checks on its netlist
+# The sign-off configuration names the files of the base run.
+FINAL_DEF = $(RESULTS)/6_final.def
+signoff: gds
+	@status=0; \
+	signoff run -j $(NUM_CORES) signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(RUN) || status=1; \
+	$(MAKE) --no-print-directory -k check-scan check-reset check-latency CHECK_DEF=$(abspath $(FINAL_DEF)) \
+	    CHECKS=$(BUILD)/checks/$(RUN)_final || status=1; \
+	exit $$status
+
+# views for a top: stream, abstract, Liberty of each corner in a session of its own,
+# netlist, parasitics and constraints
+HANDOFF = $(BUILD)/handoff
+HANDOFF_SDC = $(HANDOFF)/$(DESIGN).sdc
+handoff: gds
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	grep -v "^set_driving_cell" constraints/func.sdc > $(HANDOFF_SDC)
+	$(ORFS) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=6_handoff_slow CORNERS=slow \
+	    HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SDC=$(abspath $(HANDOFF_SDC)) HANDOFF_ABSTRACT=1
+	$(ORFS) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=6_handoff_fast CORNERS=fast \
+	    HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SDC=$(abspath $(HANDOFF_SDC)) HANDOFF_ABSTRACT=0
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
+	ls -l $(HANDOFF)
+
 equiv: place
 	PNR_EXE=$(PNR_EXE) $(EQUIV_CMD) $(RUN_DIR)/equiv $(RESULTS)/3_place.odb $(SYNTH_DIR)/stages \
 	    $(SLOW_LIB) $(KIT_LIB) -- $(SOURCE_FILES)
@@ -165,7 +217,9 @@ clean-run:
 
 # own checks of the netlists: scan shift, four-state reset, workload latency
 # They read the layout of RUN as it stands and never start the flow, so a missing layout fails.
-CHECKS = $(BUILD)/checks/$(RUN)
+# CHECK_DEF names the layout whose netlist they read, the placed one unless set
+CHECK_DEF ?= $(PLACED_DEF)
+CHECKS ?= $(BUILD)/checks/$(RUN)
 CELL_MODELS = $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_MODEL = tb/models/$(SRAM).v
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
@@ -175,9 +229,9 @@ CHECK_ENV = LAYOUT_LEFS="$(LAYOUT_LEFS)" NETLIST_SIM=$(NETLIST_SIM) SIM_EXE=$(SI
 
 .PHONY: check-scan check-reset check-latency check-scan-case check-reset-case
 
-$(PLACED_NETLIST): $(PLACED_DEF) scripts/def_netlist.tcl
+$(PLACED_NETLIST): $(CHECK_DEF) scripts/def_netlist.tcl
 	mkdir -p $(CHECKS)
-	LAYOUT_LEFS="$(LAYOUT_LEFS)" NETLIST_DEF=$(PLACED_DEF) NETLIST_OUT=$@ \
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" NETLIST_DEF=$(CHECK_DEF) NETLIST_OUT=$@ \
 	    openroad -no_init -exit scripts/def_netlist.tcl > $(CHECKS)/placed_netlist.log 2>&1 \
 	    || { tail -5 $(CHECKS)/placed_netlist.log; rm -f $@; exit 1; }
 

@@ -24,3 +24,6 @@ export MIN_CLK_ROUTING_LAYER = met3
 
 include flow/floorplan.mk
 include flow/place.mk
+include flow/cts.mk
+include flow/route.mk
+include flow/final.mk

@@ -290,6 +290,42 @@ if {$stage eq "floorplan"} {
     exit [expr {$failures > 0}]
 }
 
+# SRAM input pins but the clocks: each has a driver of its own within 20 um
+set worst 0.0
+set far {}
+set pins 0
+foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getName] in {clk0 clk1}} continue
+        set label "[$inst getName]/[$mterm getName]"
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            fail "$label is unconnected"
+            continue
+        }
+        incr pins
+        set drivers [lmap other [$net getITerms] { if {[$other isOutputSignal]} { set other } else continue }]
+        set loads [lmap other [$net getITerms] { if {[$other isInputSignal]} { set other } else continue }]
+        if {[llength $drivers] != 1 || [llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+            lappend far "$label (shares its net)"
+            continue
+        }
+        set pin [$iterm getBBox]
+        set out [[lindex $drivers 0] getBBox]
+        set distance [expr {hypot(([$pin xMin] + [$pin xMax] - [$out xMin] - [$out xMax]) / 2,
+            ([$pin yMin] + [$pin yMax] - [$out yMin] - [$out yMax]) / 2) / double([ord::microns_to_dbu 1])}]
+        set worst [expr {max($worst, $distance)}]
+        if {$distance > 20.0} { lappend far [format "%s (%.1f um)" $label $distance] }
+    }
+}
+if {[llength $far] == 0} {
+    pass [format "%d SRAM input pins each have a driver of their own, at most %.1f um away" $pins $worst]
+} else {
+    fail "[llength $far] of $pins SRAM input pins lack a driver of their own within 20 um, such as [lindex $far 0]"
+    puts "  [join $far "\n  "]"
+}
+
 # pin sides
 proc side_of {bterm} {
     upvar #0 die die

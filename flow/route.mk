@@ -1,0 +1,10 @@
+# global route
+export PRE_GLOBAL_ROUTE_TCL = flow/padding.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/global_route_done.tcl
+# antennas are repaired once, with a margin, in the hook after global route
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export ANTENNA_RATIO_MARGIN = 30
+
+# detailed route and fill cells
+export POST_DETAIL_ROUTE_TCL = flow/detail_route_done.tcl
+export POST_FILLCELL_TCL = flow/fillcell_done.tcl
