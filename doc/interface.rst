@@ -350,7 +350,8 @@ Resets
 
 No port takes a transfer while the logic behind it is in reset. During a core
 reset dot_in_ready and dot_out_valid are low, and no register request is
-acknowledged. During a reg reset cfg_ack is low.
+acknowledged from three reg_clk cycles after core_rst_n falls until the core is
+out of reset. During a reg reset cfg_ack is low.
 
 .. list-table::
    :header-rows: 1
@@ -363,10 +364,14 @@ acknowledged. During a reg reset cfg_ack is low.
        Dots inside the decoder are lost and frames in flight end without their
        last beat. The reg side keeps running.
    * - Register access in flight when a core reset begins
-     - A request that the host has not yet seen acknowledged is carried out
-       after the core reset ends, against the reset registers, and then
-       acknowledged. A write that had already been done before the reset is
-       done again.
+     - An access that the core has not yet done when its reset takes effect
+       is carried out after the core reset ends, against the reset registers,
+       and then acknowledged; a request that the host still holds is done
+       again even if the core had done it. An access that the core had done
+       and acknowledged is acknowledged to the host, up to three reg_clk
+       cycles after core_rst_n fell, and a write is then cleared by the reset
+       with every other register. A host that resets the core therefore
+       rewrites its registers afterwards.
    * - reg_rst_n low
      - cfg_ack falls and the reg side is cleared. The decoder runs on and dots
        keep flowing.

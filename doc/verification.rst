@@ -114,3 +114,16 @@ Own checks
 The sign-off command does not trace scan chains or simulate four-state reset,
 so the project has its own scripts for these; they are listed with their
 results in the run records.
+
+Known weaknesses
+----------------
+
+* A core reset 17 to 19 core cycles into a write of CONTROL with enable = 1
+  makes the bench report dot_in_ready high while enable is 0, although the
+  RTL repeats the write as the interface document requires. The bench decides
+  at the release of the reset whether enable is set. The mutant case of the
+  core_reset run therefore writes DISP_MAX (run record Mutants).
+* The store and core_reset cases that catch mutants rest on cycle timing, so a
+  change of RTL latency can take their effect away without failing them.
+* cfg_rdata is not checked while cfg_ack is low, where the interface leaves it
+  undefined, so one mutant of the register port survives.

@@ -435,6 +435,18 @@ class Script:
         self.decoder.write(address, data)
         self.cycles += REGISTER_ACCESS_CYCLES + 40
 
+    def write_core_reset_late(self, delay, address, data):
+        # Late in the access the core may have done the write and sent its acknowledge,
+        # and the reset then clears the register with the others: either value passes.
+        assert address in SHADOWS
+        self.core_reset()
+        self.read(address)
+        self.op(OP_WRITE_CORE_RESET, delay << 48 | (address & 0xFFF) << 32 | data)
+        self.after_core_reset()
+        self.op(OP_READ_EITHER, (address & 0xFFF) << 32 | (data & ((1 << SHADOWS[address][0]) - 1)))
+        self.write(address, self.decoder.read(address))
+        self.cycles += 3 * REGISTER_ACCESS_CYCLES + 80
+
     def reg_reset(self, cycles=6):
         self.op(OP_REG_RESET, cycles)
         self.statistics["reg resets"] += 1
@@ -1092,6 +1104,9 @@ def registers():
     return script
 
 
+LATE_RESET_DELAYS = [20, 21, 22, 23]
+
+
 def core_reset():
     script = Script("core_reset")
     rng = random.Random(808)
@@ -1127,6 +1142,8 @@ def core_reset():
     # the reg side, so the request has to stay up for the core to repeat it after the reset.
     script.write_core_reset(17, ADDR_DISP_MAX, pixels(300))
     script.read(ADDR_DISP_MAX)
+    for delay in LATE_RESET_DELAYS:
+        script.write_core_reset_late(delay, ADDR_DISP_MAX, pixels(200))
     script.read(ADDR_CONTROL)
     script.write(ADDR_CONTROL, 1)
     entry = ADDR_PATTERN + 2 * (ROW_PARTIAL * SLOTS + 3)

@@ -198,6 +198,21 @@ and expects dot_in_ready to stay low:
 
 The new case therefore writes DISP_MAX.
 
+Resolution of the late reset
+----------------------------
+
+A write that the core has done and acknowledged cannot be told apart, at the
+core, from one that the host has already seen acknowledged, since the
+acknowledge is still crossing to reg_clk when the reset clears the register.
+The interface document now states that outcome: such an access is acknowledged
+up to three reg_clk cycles after core_rst_n falls, and its write is cleared by
+the reset with every other register. core_reset.mem gained the case at delays of
+20 to 23 core cycles, read back with READ_EITHER against the reset value, and
+passes.
+
+The bench's handling of CONTROL at delays of 17 to 19 cycles stays a listed
+weakness of the bench (Dot-ID decoder verification, Known weaknesses).
+
 Not checked
 -----------
 
