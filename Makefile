@@ -170,11 +170,12 @@ check-withdrawn: place
 	@echo "no netlist, layout or kit view holds $(WITHDRAWN)"
 
 # whole sign-off of the routed layout, then the own checks on its netlist
-# The sign-off configuration names the files of the base run.
+# The sign-off configuration names the files of the base run. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv.
 FINAL_DEF = $(RESULTS)/6_final.def
 signoff: gds
 	@status=0; \
-	signoff run -j $(NUM_CORES) signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(RUN) || status=1; \
+	signoff run -j $(NUM_CORES) $(SIGNOFF_FLAGS) signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(RUN) || status=1; \
 	$(MAKE) --no-print-directory -k check-scan check-reset check-latency CHECK_DEF=$(abspath $(FINAL_DEF)) \
 	    CHECKS=$(BUILD)/checks/$(RUN)_final || status=1; \
 	exit $$status
@@ -201,7 +202,8 @@ early: place
 	signoff run -j $(NUM_CORES) signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/$(RUN)_early
 
 function:
-	signoff run -j $(NUM_CORES) signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff/$(RUN)_function
+	signoff run -j $(NUM_CORES) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff/$(RUN)_function
 
 ci-flow: check-flow check-floorplan check-floorplan-case check-withdrawn equiv early
 

@@ -1,7 +1,15 @@
 # antennas, with a margin below the allowed ratios
 repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-check_placement
 check_antennas -report_file $::env(REPORTS_DIR)/5_1_grt_antennas.rpt
+
+# The diodes and antenna buffers load nets that repair has already sized, so slew and
+# capacitance are repaired again on the updated routes.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design_helper
+detailed_placement
+global_route -end_incremental
+check_placement
 
 # routed timing at each corner, and the worst paths
 estimate_parasitics -global_routing

@@ -1,5 +1,9 @@
 # global route
 export PRE_GLOBAL_ROUTE_TCL = flow/padding.tcl
+# Repair aims 20% under the slew and capacitance limits, which leaves room for sign-off's
+# extraction at the slow corner, with larger RC than the router's estimate.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_ROUTE_TCL = flow/global_route_done.tcl
 # antennas are repaired once, with a margin, in the hook after global route
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
