@@ -22,6 +22,8 @@ step() {
 }
 
 step function make --no-print-directory function RUN="$run"
+step model python3 -m unittest discover -s model
+step model-cases python3 model/make_cases.py --check
 step flow make --no-print-directory place RUN="$run"
 step flow-constraints make --no-print-directory check-flow RUN="$run"
 step equivalence make --no-print-directory equiv RUN="$run"
@@ -29,6 +31,11 @@ step early make --no-print-directory early RUN="$run"
 step floorplan make --no-print-directory check-floorplan RUN="$run"
 step floorplan-bad-input make --no-print-directory check-floorplan-case RUN="$run"
 step withdrawn-macro make --no-print-directory check-withdrawn RUN="$run"
+step scan make --no-print-directory check-scan RUN="$run"
+step reset make --no-print-directory check-reset RUN="$run"
+step latency make --no-print-directory check-latency RUN="$run"
+step scan-bad-input make --no-print-directory check-scan-case RUN="$run"
+step reset-bad-input make --no-print-directory check-reset-case RUN="$run"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
