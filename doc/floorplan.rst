@@ -234,11 +234,42 @@ is always followed by its second stage, and no chain ends on a first stage.
      - reg_clk
      - 87
 
-Routing layers
---------------
+SRAM input drivers
+------------------
+
+Every SRAM input pin but clk0 and clk1 has a buffer of its own
+(sky130_fd_sc_hd__buf_2), placed 2 um outside the halo at the pin and kept
+from repair together with its net to the pin. Its final driver then stands
+within 20 um of the pin, whatever drives the pin's logic from further away. The
+ten macros have 55 such pins each, 550 in all, on their port-0 edge facing the
+middle channel and on their sides facing the gaps.
+
+Clock trees
+-----------
+
+core_clk and reg_clk each get a tree from their north pin, built after
+placement with a skew limit of 250 ps, so that the registers on port paths
+stay near the mean arrival that the port budgets count from. Both SRAM clock
+pins of a macro are sinks of the core_clk tree, and the tree balances them
+against the flip-flops in the same sram_256x32 wrapper that capture the read
+data on the next rising edge, because that read path has half a cycle. After
+the tree the constraints are read again, so that the port budgets count from
+the built tree, and setup and hold are repaired at the slow and fast corners
+with a hold margin of 0.15 ns. scan_en reaches its 13,560 flip-flops through a
+buffer tree that repair builds, since the flow times it as a core_clk input.
+
+Routing and stream
+------------------
 
 Signals route on met1 to met4, with the clock from met3 up. The power grid
-uses met4 and met5, and no signal uses met5.
+uses met4 and met5, and no signal uses met5. Antennas are repaired after
+global routing with a margin of 30% below the allowed ratios, and the
+SRAM abstract gives each input pin a gate area of 0.06 um2, so nets into the
+macros are protected too. After detailed routing the rows are filled with
+fill cells, and every metal gets density fill, which the stream writes to the
+kit's fill layers (met1 to met5 on 36, 41, 34, 51 and 59, datatype 28). The
+stream copies the block's pin shapes from datatype 16 to the drawing datatype
+of their metal, where the kit's decks read them as metal.
 
 Checks
 ------
@@ -249,6 +280,7 @@ emptiness of cells and of met1 to met4 wiring, the edge of every pin, the
 macros' rows, columns, gaps, orientations and top-edge grid, the supply pins
 and a connected grid, the nine chains traced from scan_in to scan_out with one
 clock each and every synchronizer's first stage followed by its next stage,
-and the routing layers that the flow sets. ``make check-floorplan-case`` runs
+every SRAM input pin's own driver within 20 um, and the routing layers that
+the flow sets. ``make check-floorplan-case`` runs
 the same check on a copy of the placed layout with u_store_1 moved into the
 keep-out, and passes only if the check fails there.
