@@ -43,7 +43,7 @@ ROUTE_INPUTS = flow/route.mk flow/detail_route_done.tcl flow/fillcell_done.tcl
 GDS_INPUTS = flow/final.mk flow/final_done.tcl flow/stream_tech.tcl scripts/gds_pins.py
 
 .PHONY: kit synth synth-count do-synth do-synth-count floorplan do-floorplan place do-place \
-    congestion mode-timing cts grt route gds do-gds picture check-floorplan check-floorplan-case check-flow check-withdrawn \
+    congestion mode-timing cts grt route gds do-gds picture routed-picture check-floorplan check-floorplan-case check-flow check-withdrawn \
     equiv early function ci-flow tools ci clean-run signoff handoff
 
 # stages
@@ -139,6 +139,11 @@ picture: place
 	mkdir -p runs/$(RECORD)
 	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(PLACED_DEF) PICTURE=runs/$(RECORD)/placed.png \
 	    PICTURE_RESOLUTION=1.6 QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
+
+routed-picture: route
+	mkdir -p runs/$(RECORD)
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(RESULTS)/5_route.def PICTURE=runs/$(RECORD)/routed.png \
+	    PICTURE_RESOLUTION=3.2 PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
 
 check-floorplan: place
 	LAYOUT_LEFS="$(LAYOUT_LEFS)" CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS)/2_floorplan.def \

@@ -6,7 +6,8 @@ corner ss_100C_1v60, with scan flip-flops and clock gates in, 5% derates and
 375 ps of setup uncertainty, and with the clock tree still ideal. WNS and TNS
 are setup at the slow corner, hold is at the fast corner ff_n40C_1v95.
 Overflow is the trial global route's, in tracks over the adjusted capacity.
-No run is routed yet, so no DRC count exists. Area is the placed standard
+Runs first_signoff and slew_margin are routed, and their DRC count is the
+sign-off deck's. Area is the placed standard
 cells and taps, the macros' 1,907,126 um2 left out. Figures that rest on the
 SRAMs rest on their typical view and are estimates.
 
@@ -85,8 +86,25 @@ SRAMs rest on their typical view and are estimates.
      - 291
      - not routed
      - 714,286
+   * - first_signoff
+     - GDS, whole sign-off
+     - 1.243 (func 1.243)
+     - 0
+     - 0.125
+     - 146
+     - 0
+     - 748,341
+   * - slew_margin
+     - GDS, whole sign-off
+     - 1.196 (func 1.196)
+     - 0
+     - 0.125
+     - 112
+     - 0
+     - 747,914
 
 The records are Placed timing (first_place to place_margin), Channel mouths
 (place_margin to mouths_both), Placement density (store_builder_rtl to
-test_mode_bound) and Four lanes. The cell count of the first synthesis is in
+test_mode_bound), Four lanes and First sign-off (first_signoff and
+slew_margin). The cell count of the first synthesis is in
 First synthesis. All runs but four_lanes are at eight lanes.
