@@ -1,0 +1,83 @@
+# Dot-ID decoder
+
+The dot-ID decoder is the decoder stage of a structured-light depth processor.
+It takes centroided camera dots, rectifies them, bins them into 32 epipolar
+rows, builds a constellation of four neighbour offsets for each dot, scores it
+against up to 16 projector dots of its row, resolves conflicts by label
+propagation and a claim bitmap, and sends every dot out labelled with its
+projector ID. It is one flat block, `dot_id_decoder`, on sky130hd at 80 MHz,
+with ten sky130_sram_1kbyte_1rw1r_32x256_8 macros: eight for the pattern table
+and two for the dot store.
+
+![routed layout](runs/first_signoff/routed.png)
+
+**Status: not signed off.** The full design is routed to GDS and the whole
+sign-off command has run on it in both modes: 28 checks pass and one,
+`crossings`, fails (signoff/pending). RTL freeze is not declared yet, because
+that failure calls for an RTL change.
+
+## Targets and results
+
+Figures come from the runs named; the layout and sign-off figures are those of
+run base (runs/first_signoff.rst) at commit 7b1fb02, whose RTL is that of
+commit 8c52659. Figures that rest on the
+SRAMs' typical-only timing view are estimates.
+
+| Target | Specification | Result | Run |
+| --- | --- | --- | --- |
+| core_clk | 80 MHz at ss_100C_1v60 | setup slack +1.196 ns (func, slow), hold +0.125 ns (fast); SRAM paths are estimates | runs/first_signoff.rst |
+| Setup and hold uncertainty | 375 ps and 50 ps | in the constraints, checked by sign-off sdc | constraints/func.sdc |
+| Throughput | one dot every 16/lanes cycles | 4 lanes, 4.000 cycles per dot, so 16.0 | bench test=workload |
+| Scoring latency | top two within 9 cycles | 9 cycles on RTL, synthesized and routed netlists | bench test=workload, make check-latency |
+| Macros | ten 256x32, none of the withdrawn shape | ten, checked in CI | make check-withdrawn |
+| Cells | about 38,000 (estimate) | 40,823 at synthesis | sign-off size |
+| Outline | about 1.6:1 from 46% utilization | 3,190.10 by 1,993.76 um, 46.0% (42.1% of the whole core) | doc/floorplan.rst |
+| Keep-out | south-east eighth, no cells or met1 to met4 | empty, checked in CI | make check-floorplan |
+| Layers | signals met1 to met4, grid met4 and met5 | met5 signal wire 0 um | sign-off routing |
+| Port budgets | 5.0, 5.6 and 20 ns | met in sign-off timing | sign-off slack |
+| Static IR drop | 3% per rail | 0.48% (8.7 mV), 6 mW per macro | sign-off ir |
+| Power | | 131.9 mW on the workload (typical corner, macros estimated) | sign-off power |
+| DRC, LVS | clean | 0 and 0 | sign-off drc, lvs |
+| Sign-off | SIGNOFF PASS | FAIL: crossings open, all else passes | signoff/pending |
+
+## Closed and open
+
+Closed: the specification and interface, the reference model, the RTL of every
+unit at full size, the testbench with ten runs that pass against the model on
+RTL and netlists, coverage (99.8% of lines, 99.6% of branches) and mutants
+(28 of 30, 19 of 20), the lane count from the first synthesis, the floorplan
+with its keep-out and pin sides, the power grid, scan insertion and stitching,
+the clock tree, routing, GDS, and the own checks (scan shift through every
+chain, four-state reset, latency on the netlists).
+
+Open: the crossings check (the synchronized core reset reaches clock-gate
+enables through logic in cfg_regs and other units; the RTL is to take the reset
+out of the gate enables), then RTL freeze; global-route overflow of 112 tracks
+at one channel mouth (detailed routing is clean); `make handoff`, written but
+not run; metal density rules, not checked. signoff/pending lists every open
+sign-off item.
+
+## Use
+
+    make ci            # what CI runs: functional sign-off checks, the flow through placement, equivalence, early sign-off, floorplan checks
+    make place         # synthesis, floorplan, placement in build/flow/base
+    make cases         # regenerate the bench scripts from the reference model
+    make signoff       # every stage to GDS, the whole sign-off run and the own checks (outside CI)
+    make handoff       # GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/handoff
+
+The test command is `make ci`. `build/` may be a link to a cache folder.
+
+Needed tools: the sign-off command `signoff`, OpenROAD-flow-scripts and
+OpenROAD, Verilator, Python 3, Tcl with tcllib, and the synthesis, layout,
+simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
+which also says which tool runs each step.
+
+## Documents
+
+- [doc/plan.rst](doc/plan.rst): the specification, with floorplan and clocking
+- [doc/interface.rst](doc/interface.rst): ports, registers, handshakes and resets
+- [doc/floorplan.rst](doc/floorplan.rst): outline, keep-out, macros, pins and grid
+- [doc/integration.rst](doc/integration.rst): integration notes
+- [doc/verification.rst](doc/verification.rst): model, testbench and runs
+- [doc/design_review.rst](doc/design_review.rst): review findings and their coverage
+- [runs/runs.rst](runs/runs.rst): the table of runs and their records
