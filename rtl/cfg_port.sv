@@ -93,11 +93,9 @@ module cfg_port (
   end
 
   // read data
-  // The gate also opens while the reset is low, so that cfg_rdata is cleared at a clock edge
-  // even where the reset never falls, as at the start of a simulation.
   clock_gate u_read_data_gate (
     .clk(clk),
-    .enable(load_read_data | ~rst_n),
+    .enable(load_read_data),
     .test_enable(test_enable),
     .gated_clk(read_data_clk)
   );

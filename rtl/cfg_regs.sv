@@ -149,14 +149,6 @@ module cfg_regs
     end
   end
 
-  // gates open in reset
-  // Every clock gate also opens while the reset is low, so that the gated registers take
-  // their reset values at a clock edge too. A simulation that starts in reset has no falling
-  // reset edge, and the registers would otherwise keep their start values.
-  logic in_reset;
-
-  assign in_reset = ~rst_n;
-
   // shadow registers
   logic [17:0] shadow_coef_a;
   logic [17:0] shadow_coef_b;
@@ -172,70 +164,70 @@ module cfg_regs
 
   clock_gate u_coef_a_gate (
     .clk(clk),
-    .enable(in_reset | write_coef_a),
+    .enable(write_coef_a),
     .test_enable(test_enable),
     .gated_clk(shadow_clk[0])
   );
 
   clock_gate u_coef_b_gate (
     .clk(clk),
-    .enable(in_reset | write_coef_b),
+    .enable(write_coef_b),
     .test_enable(test_enable),
     .gated_clk(shadow_clk[1])
   );
 
   clock_gate u_coef_c_gate (
     .clk(clk),
-    .enable(in_reset | write_coef_c),
+    .enable(write_coef_c),
     .test_enable(test_enable),
     .gated_clk(shadow_clk[2])
   );
 
   clock_gate u_coef_d_gate (
     .clk(clk),
-    .enable(in_reset | write_coef_d),
+    .enable(write_coef_d),
     .test_enable(test_enable),
     .gated_clk(shadow_clk[3])
   );
 
   clock_gate u_coef_e_gate (
     .clk(clk),
-    .enable(in_reset | write_coef_e),
+    .enable(write_coef_e),
     .test_enable(test_enable),
     .gated_clk(shadow_clk[4])
   );
 
   clock_gate u_coef_f_gate (
     .clk(clk),
-    .enable(in_reset | write_coef_f),
+    .enable(write_coef_f),
     .test_enable(test_enable),
     .gated_clk(shadow_clk[5])
   );
 
   clock_gate u_disparity_min_gate (
     .clk(clk),
-    .enable(in_reset | write_disparity_min),
+    .enable(write_disparity_min),
     .test_enable(test_enable),
     .gated_clk(shadow_clk[6])
   );
 
   clock_gate u_disparity_max_gate (
     .clk(clk),
-    .enable(in_reset | write_disparity_max),
+    .enable(write_disparity_max),
     .test_enable(test_enable),
     .gated_clk(shadow_clk[7])
   );
 
   clock_gate u_support_tolerance_gate (
     .clk(clk),
-    .enable(in_reset | write_support_tolerance),
+    .enable(write_support_tolerance),
     .test_enable(test_enable),
     .gated_clk(shadow_clk[8])
   );
 
   clock_gate u_confidence_min_gate (
     .clk(clk),
-    .enable(in_reset | write_confidence_min),
+    .enable(write_confidence_min),
     .test_enable(test_enable),
     .gated_clk(shadow_clk[9])
   );
@@ -325,7 +317,7 @@ module cfg_regs
 
   clock_gate u_active_gate (
     .clk(clk),
-    .enable(in_reset | apply),
+    .enable(apply),
     .test_enable(test_enable),
     .gated_clk(active_clk)
   );
@@ -372,7 +364,7 @@ module cfg_regs
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     clock_gate u_gate (
       .clk(clk),
-      .enable(in_reset | count_pulse[index] | write_counter[index]),
+      .enable(count_pulse[index] | write_counter[index]),
       .test_enable(test_enable),
       .gated_clk(counter_clk[index])
     );
@@ -395,7 +387,7 @@ module cfg_regs
 
   clock_gate u_latency_gate (
     .clk(clk),
-    .enable(in_reset | latency_valid_pulse | write_latency),
+    .enable(latency_valid_pulse | write_latency),
     .test_enable(test_enable),
     .gated_clk(latency_clk)
   );

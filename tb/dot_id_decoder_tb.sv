@@ -889,6 +889,9 @@ module dot_id_decoder_tb;
     load_script();
 
     // power-on reset of both sides, asserted away from any clock edge
+    // Each reset is pulsed twice. A simulation starts with the synchronized resets already
+    // low, so only the second assertion reaches the asynchronous resets as a falling edge,
+    // which the gated registers need because their clocks are stopped in reset.
     #1;
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
@@ -896,10 +899,18 @@ module dot_id_decoder_tb;
       begin
         repeat (8) @(negedge core_clk);
         core_rst_n = 1'b1;
+        repeat (4) @(negedge core_clk);
+        core_rst_n = 1'b0;
+        repeat (8) @(negedge core_clk);
+        core_rst_n = 1'b1;
         enable_zero_known = 1'b1;
         core_started = 1'b1;
       end
       begin
+        repeat (4) @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+        repeat (4) @(negedge reg_clk);
+        reg_rst_n = 1'b0;
         repeat (4) @(negedge reg_clk);
         reg_rst_n = 1'b1;
         reg_started = 1'b1;
