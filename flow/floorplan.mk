@@ -15,7 +15,6 @@ export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export MACRO_WEST_SHARE = 0.35
 export MACRO_MIDDLE_SHARE = 0.5
 export MACRO_HALO = 5
-export MACRO_MOUTH_DEPTH = 80
 export MACRO_PLACE_HALO = 5 5
 
 # taps and grid

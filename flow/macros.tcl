@@ -84,17 +84,15 @@ dict for {key inst} $placed {
 puts [format "macros: columns at %s um, rows at %.2f and %.2f um" \
     [join [lmap x $column_x {format %.2f $x}] ", "] {*}$row_y]
 
-# channel mouths
-# The placer floods the gaps between macros where they open onto the channels, and the
-# routes of both rows then overflow there. Soft blockages keep global placement out of the
-# first stretch of each gap at both ends, while repair can still put drivers beside the pins.
-set mouth $::env(MACRO_MOUTH_DEPTH)
+# gaps between macros
+# The placer floods the gaps between macros from the channels, and the routes of both rows
+# then overflow where the gaps open onto them. A soft blockage over each whole gap keeps
+# global placement out, while repair can still put drivers beside the pins.
 set halo $::env(MACRO_HALO)
 foreach left_x [lrange $column_x 0 3] right_x [lrange $column_x 1 4] {
     set x1 [expr {$left_x + $width + $halo}]
     set x2 [expr {$right_x - $halo}]
     foreach y $row_y {
-        create_blockage -region [list $x1 $y $x2 [expr {$y + $mouth}]] -soft
-        create_blockage -region [list $x1 [expr {$y + $height - $mouth}] $x2 [expr {$y + $height}]] -soft
+        create_blockage -region [list $x1 $y $x2 [expr {$y + $height}]] -soft
     }
 }
