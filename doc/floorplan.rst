@@ -7,8 +7,8 @@ take about three quarters of the placed area, so the floorplan is laid out
 around them: two rows of five, with a middle channel between the rows for
 port 0 of every macro and north and south channels for port 1. The flow solves
 the outline again at every synthesis until RTL freeze fixes it. The figures
-below are those of the synthesis of the full RTL at four lanes and of the
-floorplan that the flow built from it (run record Four lanes).
+below are those of the synthesis of the frozen RTL and of the floorplan that
+the flow built from it (run record RTL freeze).
 
 Outline
 -------
@@ -48,7 +48,7 @@ which the flow solves for H, then rounds the core up to whole sites and rows.
    * - Figure
      - Value
    * - Standard cells at synthesis, flip-flops as scan flip-flops
-     - 573,837 um2 (40,833 cells, 13,560 flip-flops)
+     - 573,551 um2 (40,763 cells, 13,560 flip-flops)
    * - Macros
      - 1,907,126 um2
    * - Target utilization
@@ -64,7 +64,7 @@ which the flow solves for H, then rounds the core up to whole sites and rows.
    * - Utilization at the floorplan, taps in
      - 46.0% (40.3% of the whole core)
    * - Utilization after placement
-     - 47.5% (41.6% of the whole core)
+     - 47.7% (41.8% of the whole core)
 
 The whole-core figure is the one that the sign-off command reports.
 
@@ -90,7 +90,7 @@ port-0 pins also face the middle channel and its port-1 dout the south channel.
 
    * - Column
      - x (um)
-     - North row, y = 1,280.00 um
+     - North row, y = 1,342.10 um
      - South row, y = 583.10 um
    * - 1
      - 166.52
@@ -120,10 +120,12 @@ west strip and the rest to the east strip, which holds the builder,
 relaxation, claim bitmap and egress around the store column.
 
 The south row stands at least 80 um above the keep-out, for the capture
-flip-flops of u_store_1's port 1. The rows share the height left above the south row equally
-between the middle and north channels. Every macro's top edge lies 0.8 um above
-a multiple of 6.9 um (980.60 and 1,677.50 um), where macro columns of this kind
-routed cleanly.
+flip-flops of u_store_1's port 1. The middle channel takes 60% of the height
+left above the south row and the north channel the rest, because the middle
+channel carries port 0 of every macro and all the traffic between the west and
+east strips, while the north channel holds little logic at four lanes. Every
+macro's top edge lies 0.8 um above a multiple of 6.9 um (980.60 and
+1,739.60 um), where macro columns of this kind routed cleanly.
 
 .. list-table::
    :header-rows: 1
@@ -135,10 +137,10 @@ routed cleanly.
      - 161.92 um wide
      - ingress, rectifier, binner
    * - Middle channel
-     - 299.40 um high
+     - 361.50 um high
      - the lanes on port 0, merge tree
    * - North channel
-     - 310.82 um high
+     - 248.72 um high
      - register port, clock entry, lanes on port 1 of banks 0 and 1 at eight lanes
    * - South channel
      - 577.66 um high west of the keep-out, 85.34 um above it
@@ -154,10 +156,9 @@ routed cleanly.
      -
 
 Each macro keeps a halo of 5 um, in which rows are cut. The placer fills the
-gaps between macros where they open onto the channels, and the routes of both
-rows then crowd those mouths. A soft placement blockage covers the first
-80 um of every gap at both ends, which keeps global placement out and still
-lets repair put drivers beside the pins.
+gaps between macros from the channels, and the routes of both rows then crowd
+the gaps' mouths. A soft placement blockage covers every gap, which keeps
+global placement out and still lets repair put drivers beside the pins.
 
 Pins
 ----

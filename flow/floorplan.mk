@@ -13,7 +13,9 @@ export POST_FLOORPLAN_TCL = flow/floorplan.tcl
 # macros
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export MACRO_WEST_SHARE = 0.35
-export MACRO_MIDDLE_SHARE = 0.5
+# The middle channel carries port 0 of every macro and the traffic between the west and
+# east strips, so it takes 60% of the height above the south row.
+export MACRO_MIDDLE_SHARE = 0.6
 export MACRO_HALO = 5
 export MACRO_PLACE_HALO = 5 5
 
