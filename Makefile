@@ -182,7 +182,7 @@ signoff: gds
 	@status=0; \
 	signoff run -j $(NUM_CORES) $(SIGNOFF_FLAGS) signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(RUN) || status=1; \
 	$(MAKE) --no-print-directory -k check-scan check-reset check-latency CHECK_DEF=$(abspath $(FINAL_DEF)) \
-	    CHECKS=$(BUILD)/checks/$(RUN)_final || status=1; \
+	    NETLIST_STAGE=routed CHECKS=$(BUILD)/checks/$(RUN)_final || status=1; \
 	exit $$status
 
 # views for a top: stream, abstract, Liberty of each corner in a session of its own,
@@ -224,44 +224,46 @@ clean-run:
 
 # own checks of the netlists: scan shift, four-state reset, workload latency
 # They read the layout of RUN as it stands and never start the flow, so a missing layout fails.
-# CHECK_DEF names the layout whose netlist they read, the placed one unless set
+# CHECK_DEF names the layout whose netlist they read and NETLIST_STAGE its stage, the placed
+# one unless set
 CHECK_DEF ?= $(PLACED_DEF)
+NETLIST_STAGE ?= placed
 CHECKS ?= $(BUILD)/checks/$(RUN)
 CELL_MODELS = $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_MODEL = tb/models/$(SRAM).v
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
-PLACED_NETLIST = $(CHECKS)/placed.v
+LAYOUT_NETLIST = $(CHECKS)/layout.v
 CHECK_ENV = LAYOUT_LEFS="$(LAYOUT_LEFS)" NETLIST_SIM=$(NETLIST_SIM) SIM_EXE=$(SIM_EXE) \
     CELL_MODELS=$(CELL_MODELS) SRAM_MODEL=$(SRAM_MODEL)
 
 .PHONY: check-scan check-reset check-latency check-scan-case check-reset-case
 
-$(PLACED_NETLIST): $(CHECK_DEF) scripts/def_netlist.tcl
+$(LAYOUT_NETLIST): $(CHECK_DEF) scripts/def_netlist.tcl
 	mkdir -p $(CHECKS)
 	LAYOUT_LEFS="$(LAYOUT_LEFS)" NETLIST_DEF=$(CHECK_DEF) NETLIST_OUT=$@ \
-	    openroad -no_init -exit scripts/def_netlist.tcl > $(CHECKS)/placed_netlist.log 2>&1 \
-	    || { tail -5 $(CHECKS)/placed_netlist.log; rm -f $@; exit 1; }
+	    openroad -no_init -exit scripts/def_netlist.tcl > $(CHECKS)/layout_netlist.log 2>&1 \
+	    || { tail -5 $(CHECKS)/layout_netlist.log; rm -f $@; exit 1; }
 
-check-scan: $(PLACED_NETLIST)
-	$(CHECK_ENV) scripts/check_scan.sh $(PLACED_NETLIST) $(CHECKS)/scan
+check-scan: $(LAYOUT_NETLIST)
+	$(CHECK_ENV) scripts/check_scan.sh $(LAYOUT_NETLIST) $(CHECKS)/scan
 
-check-reset: $(PLACED_NETLIST)
+check-reset: $(LAYOUT_NETLIST)
 	$(CHECK_ENV) scripts/check_reset.sh $(SYNTH_NETLIST) $(CHECKS)/reset_synth
-	$(CHECK_ENV) scripts/check_reset.sh $(PLACED_NETLIST) $(CHECKS)/reset_placed
+	$(CHECK_ENV) scripts/check_reset.sh $(LAYOUT_NETLIST) $(CHECKS)/reset_$(NETLIST_STAGE)
 
 # both netlists of one run must give the same latency
-check-latency: $(PLACED_NETLIST)
+check-latency: $(LAYOUT_NETLIST)
 	@status=0; \
 	$(CHECK_ENV) scripts/check_latency.sh synthesized $(SYNTH_NETLIST) $(CHECKS)/latency_synth || status=1; \
-	$(CHECK_ENV) scripts/check_latency.sh placed $(PLACED_NETLIST) $(CHECKS)/latency_placed || status=1; \
+	$(CHECK_ENV) scripts/check_latency.sh $(NETLIST_STAGE) $(LAYOUT_NETLIST) $(CHECKS)/latency_$(NETLIST_STAGE) || status=1; \
 	[ $$status -eq 0 ] || exit 1; \
-	test "$$(cat $(CHECKS)/latency_synth/score_latency)" = "$$(cat $(CHECKS)/latency_placed/score_latency)" \
-	    || { echo "FAIL: the synthesized and placed netlists differ in score_latency"; exit 1; }
+	test "$$(cat $(CHECKS)/latency_synth/score_latency)" = "$$(cat $(CHECKS)/latency_$(NETLIST_STAGE)/score_latency)" \
+	    || { echo "FAIL: the synthesized and $(NETLIST_STAGE) netlists differ in score_latency"; exit 1; }
 
 # the checks must fail on a chain with one link cut and on dot_out_valid without its reset
-check-scan-case: $(PLACED_NETLIST)
+check-scan-case: $(LAYOUT_NETLIST)
 	mkdir -p $(CHECKS)/cases
-	LAYOUT_LEFS="$(LAYOUT_LEFS)" CASE_NETLIST=$(PLACED_NETLIST) CASE_OUT=$(CHECKS)/cases/scan_link_cut.v \
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" CASE_NETLIST=$(LAYOUT_NETLIST) CASE_OUT=$(CHECKS)/cases/scan_link_cut.v \
 	    openroad -no_init -exit tests/cases/scan_link_cut.tcl > $(CHECKS)/cases/scan_link_cut.log 2>&1 \
 	    || { tail -5 $(CHECKS)/cases/scan_link_cut.log; exit 1; }
 	grep "^cut " $(CHECKS)/cases/scan_link_cut.log
@@ -270,9 +272,9 @@ check-scan-case: $(PLACED_NETLIST)
 	grep "^FAIL: chain [0-9]* stops after" $(CHECKS)/cases/scan_link_cut.txt
 	grep "^FAIL: chain [0-9]* never gives the pattern back" $(CHECKS)/cases/scan_link_cut.txt
 
-check-reset-case: $(PLACED_NETLIST)
+check-reset-case: $(LAYOUT_NETLIST)
 	mkdir -p $(CHECKS)/cases
-	LAYOUT_LEFS="$(LAYOUT_LEFS)" CASE_NETLIST=$(PLACED_NETLIST) CASE_OUT=$(CHECKS)/cases/output_reset_removed.v \
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" CASE_NETLIST=$(LAYOUT_NETLIST) CASE_OUT=$(CHECKS)/cases/output_reset_removed.v \
 	    openroad -no_init -exit tests/cases/output_reset_removed.tcl > $(CHECKS)/cases/output_reset_removed.log 2>&1 \
 	    || { tail -5 $(CHECKS)/cases/output_reset_removed.log; exit 1; }
 	grep "^removed " $(CHECKS)/cases/output_reset_removed.log
