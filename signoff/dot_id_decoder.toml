@@ -52,6 +52,10 @@ lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
 reason = "the SRAM view limits its address and mask pins to 0.04 ns, which no cell of the kit meets; each pin has its own final driver and is held to the constraints' 0.75 ns"
 
+# metal density of the filled layout
+[decks]
+density = true
+
 [[allow]]
 what = "unread_input"
 names = ["dot_in_data[32]", "dot_in_data[33]", "dot_in_data[34]", "dot_in_data[35]", "dot_in_data[36]", "dot_in_data[37]", "dot_in_data[38]", "dot_in_data[39]"]
