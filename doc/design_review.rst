@@ -243,3 +243,35 @@ Findings of the specification work
        waits for its slot, and the builder loads a row only once it is inside
        the band.
      - ``test=stalls``, ``test=frames``
+
+Findings of the layout runs
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The register block opened every clock gate while its reset was low.
+       The core reset is asserted asynchronously, so it could change the
+       gates' latch inputs at any time, at 2,060 endpoints.
+     - medium
+     - The reset is out of every gate enable. The gated registers take their
+       reset asynchronously, and the testbench pulses each reset twice at
+       power-on so that simulation sees a falling edge.
+     - sign-off crossings and gatesim (run record RTL freeze)
+   * - L2
+     - The placer filled the gaps between macros from the channels, and the
+       middle channel carried the traffic between the west and east strips
+       in half the height above the south row. Global routing overflowed by
+       up to 1,153 tracks at the gaps' mouths.
+     - low
+     - A soft blockage covers each whole gap, and the middle channel takes
+       60% of that height. The overflow is 53 tracks, and detailed routing is
+       clean.
+     - runs mouths_rtl, gap_blockage and rtl_freeze (run record RTL freeze)

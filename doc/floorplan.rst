@@ -132,28 +132,45 @@ macro's top edge lies 0.8 um above a multiple of 6.9 um (980.60 and
 
    * - Channel
      - Size
-     - Contents
+     - Planned contents
+     - Flip-flops placed there (run record RTL freeze)
    * - West strip
      - 161.92 um wide
+     - ingress, rectifier, binner
      - ingress, rectifier, binner
    * - Middle channel
      - 361.50 um high
      - the lanes on port 0, merge tree
+     - lanes, merge tree, score_issue, the relaxation window (4,669), part of
+       the store's occupancy and the claim bitmap
    * - North channel
      - 248.72 um high
-     - register port, clock entry, lanes on port 1 of banks 0 and 1 at eight lanes
+     - register port, clock entry, lanes on port 1 of banks 0 and 1 at eight
+       lanes
+     - register port (cfg_port, cfg_bridge) and little else
    * - South channel
      - 577.66 um high west of the keep-out, 85.34 um above it
-     - u_store_1's port-1 capture, lanes on port 1 of banks 2 and 3 at eight lanes
+     - u_store_1's port-1 capture, lanes on port 1 of banks 2 and 3 at eight
+       lanes
+     - the builder's row buffers (2,442), west of the keep-out
    * - East strip
      - 300.08 um wide
      - builder, relaxation, claim bitmap, egress
+     - claim bitmap (1,026), store, egress
    * - Gaps between bank halves
      - 60 um
-     - port-1 address of the low half, port-0 address and control of the high half
+     - port-1 address of the low half, port-0 address and control of the high
+       half
+     - the SRAM input drivers, tie cells, and a few inverters of repair and of
+       the clock tree
    * - Gaps between bank pairs and to the store
      - 100 um
      -
+     - the same as the gaps between bank halves
+
+The placer puts the builder's row buffers in the south channel west of the
+keep-out rather than in the east strip, which the claim bitmap and the store
+fill. Their paths meet the clock there, so the placement is kept.
 
 Each macro keeps a halo of 5 um, in which rows are cut. The placer fills the
 gaps between macros from the channels, and the routes of both rows then crowd

@@ -658,12 +658,43 @@ port 1 is never selected, so the north and south channels hold no lanes; at
 eight, port 1 of banks 0 and 1 would feed lanes in the north channel and port
 1 of banks 2 and 3 lanes in the south channel. The
 ingress, rectifier and binner sit at the west edge. The builder, relaxation,
-claim bitmap and egress sit around the store column and in the east strip. The
-register port and the clock entry sit in the north channel.
+claim bitmap and egress sit around the store column and in the east strip,
+or where the placer finds room nearby (the floorplan document gives where they
+are placed). The register port and the clock entry sit in the north channel.
 
 The core_clk tree balances the macros' clock pins with their capture
 flip-flops, because the read path has half a cycle. The floorplan figures and
 their derivation are in the floorplan document (Dot-ID decoder floorplan).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit fe2318f. From then on an RTL change needs a reason
+from a report, a review finding or a failing test, given in its commit and its
+run record. The outline is fixed from that RTL's synthesis (run record RTL
+freeze):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells at synthesis
+     - 40,753, of which 13,560 are flip-flops
+   * - Standard cells, flip-flops counted as scan flip-flops
+     - 573,551 um2
+   * - Macros
+     - 1,907,126 um2 (ten sky130_sram_1kbyte_1rw1r_32x256_8)
+   * - Die
+     - 3,190.10 by 1,993.76 um, aspect 1.600, long side west to east
+   * - Core
+     - 4.60, 5.44 to 3,185.50, 1,988.32 um
+   * - Keep-out
+     - 1,595.28, 0.00 to 3,190.10, 497.76 um
+   * - Utilization at the floorplan, taps in
+     - 46.0% of the core less the keep-out (40.3% of the whole core)
+   * - Utilization after routing
+     - 42.0% of the whole core (sign-off placement check)
 
 Timing budgets
 --------------

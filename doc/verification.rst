@@ -38,6 +38,11 @@ in reset, dot_in_ready low while CONTROL.enable is 0, and the handshake order
 of the register port. Every run has a watchdog, and ends with ``BENCH PASS``
 only when no check failed.
 
+At power-on each reset is asserted, released and asserted again before the
+script starts. A simulation starts with the synchronized resets already low,
+and the registers behind stopped clock gates take their reset values only on
+the falling edge that the second assertion gives them.
+
 Script operations are one 64-bit word each: register write and read (also
 with a reset of either domain in mid-access), input dot, expected beat,
 synchronization, reset of either domain, test mode, reset bypass, traffic

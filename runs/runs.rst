@@ -6,8 +6,8 @@ corner ss_100C_1v60, with scan flip-flops and clock gates in, 5% derates and
 375 ps of setup uncertainty, and with the clock tree still ideal. WNS and TNS
 are setup at the slow corner, hold is at the fast corner ff_n40C_1v95.
 Overflow is the trial global route's, in tracks over the adjusted capacity.
-Runs first_signoff and slew_margin are routed, and their DRC count is the
-sign-off deck's. Area is the placed standard
+Runs from first_signoff on are routed. Overflow is then that of the flow's
+global route, and the DRC count is the sign-off deck's. Area is the placed standard
 cells and taps, the macros' 1,907,126 um2 left out. Figures that rest on the
 SRAMs rest on their typical view and are estimates.
 
@@ -102,9 +102,35 @@ SRAMs rest on their typical view and are estimates.
      - 112
      - 0
      - 747,914
+   * - mouths_rtl
+     - GDS
+     - 0.903
+     - 0
+     - 0.131
+     - 1,153
+     - not run (router 0)
+     - 723,558
+   * - gap_blockage
+     - GDS
+     - 0.897
+     - 0
+     - 0.087
+     - 296
+     - not run (router 0)
+     - 722,058
+   * - rtl_freeze
+     - GDS, whole sign-off
+     - 1.394 (func 1.357)
+     - 0
+     - 0.117
+     - 53
+     - 0
+     - 729,666
 
 The records are Placed timing (first_place to place_margin), Channel mouths
 (place_margin to mouths_both), Placement density (store_builder_rtl to
-test_mode_bound), Four lanes and First sign-off (first_signoff and
-slew_margin). The cell count of the first synthesis is in
-First synthesis. All runs but four_lanes are at eight lanes.
+test_mode_bound), Four lanes, First sign-off (first_signoff and
+slew_margin) and RTL freeze (mouths_rtl to rtl_freeze). In the runs that
+reached GDS without a sign-off, WNS and hold are the flow's own final report.
+The cell count of the first synthesis is in First synthesis. The runs up to
+test_mode_bound are at eight lanes, and the rest at four.
