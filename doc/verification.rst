@@ -118,11 +118,12 @@ results in the run records.
 Known weaknesses
 ----------------
 
-* A core reset 17 to 19 core cycles into a write of CONTROL with enable = 1
-  makes the bench report dot_in_ready high while enable is 0, although the
-  RTL repeats the write as the interface document requires. The bench decides
-  at the release of the reset whether enable is set. The mutant case of the
-  core_reset run therefore writes DISP_MAX (run record Mutants).
+* The bench does not see when the core itself acknowledged an access, so it
+  takes an acknowledge within three reg_clk cycles of core_rst_n falling as one
+  whose write may be either cleared or carried out again. The DISP_MAX case at
+  17 cycles in the core_reset run expects the repeated write, which is what the
+  RTL does. A design with other crossing latencies could clear the write there
+  and still meet the interface document, and would fail that case.
 * The store and core_reset cases that catch mutants rest on cycle timing, so a
   change of RTL latency can take their effect away without failing them.
 * cfg_rdata is not checked while cfg_ack is low, where the interface leaves it

@@ -438,12 +438,13 @@ class Script:
     def write_core_reset_late(self, delay, address, data):
         # Late in the access the core may have done the write and sent its acknowledge,
         # and the reset then clears the register with the others: either value passes.
-        assert address in SHADOWS
+        assert address in SHADOWS or (address == ADDR_CONTROL and data == 1)
+        width = SHADOWS[address][0] if address in SHADOWS else 1
         self.core_reset()
         self.read(address)
         self.op(OP_WRITE_CORE_RESET, delay << 48 | (address & 0xFFF) << 32 | data)
         self.after_core_reset()
-        self.op(OP_READ_EITHER, (address & 0xFFF) << 32 | (data & ((1 << SHADOWS[address][0]) - 1)))
+        self.op(OP_READ_EITHER, (address & 0xFFF) << 32 | (data & ((1 << width) - 1)))
         self.write(address, self.decoder.read(address))
         self.cycles += 3 * REGISTER_ACCESS_CYCLES + 80
 
@@ -1105,6 +1106,7 @@ def registers():
 
 
 LATE_RESET_DELAYS = [20, 21, 22, 23]
+ENABLE_RESET_DELAYS = [12, 17, 18, 19]
 
 
 def core_reset():
@@ -1144,6 +1146,10 @@ def core_reset():
     script.read(ADDR_DISP_MAX)
     for delay in LATE_RESET_DELAYS:
         script.write_core_reset_late(delay, ADDR_DISP_MAX, pixels(200))
+    # An enable write acknowledged early in the reset may be cleared or done again. At 12
+    # cycles the core has not taken it, so the bench holds the read to the new value.
+    for delay in ENABLE_RESET_DELAYS:
+        script.write_core_reset_late(delay, ADDR_CONTROL, 1)
     script.read(ADDR_CONTROL)
     script.write(ADDR_CONTROL, 1)
     entry = ADDR_PATTERN + 2 * (ROW_PARTIAL * SLOTS + 3)

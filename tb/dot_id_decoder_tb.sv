@@ -148,8 +148,14 @@ module dot_id_decoder_tb;
 
   // register host
   bit enable_zero_known;
+  bit enable_either;
+  bit ready_since_reset;
   bit access_open;
   bit access_sets_enable;
+  bit reset_meets_enable;
+  bit reset_write_open;
+  bit reset_write_either;
+  logic [11:0] reset_write_address;
   realtime ack_low_time;
   logic [31:0] latest_read [logic [11:0]];
 
@@ -342,6 +348,9 @@ module dot_id_decoder_tb;
       if (enable_zero_known && dot_in_ready === 1'b1) begin
         fail("dot_in_ready is high while CONTROL.enable is 0");
       end
+      if (dot_in_ready === 1'b1) begin
+        ready_since_reset = 1'b1;
+      end
     end
 
     // sample for the next edge
@@ -458,6 +467,12 @@ module dot_id_decoder_tb;
     if (access_sets_enable) begin
       enable_zero_known = 1'b0;
     end
+    if (write && address == dot_id_pkg::ADDR_CONTROL) begin
+      enable_either = 1'b0;
+    end
+    if (write && reset_write_open && address == reset_write_address) begin
+      reset_write_open = 1'b0;
+    end
     cfg_we = write;
     cfg_addr = address;
     cfg_wdata = data;
@@ -492,6 +507,9 @@ module dot_id_decoder_tb;
     access_open = 1'b0;
     if (write && address == dot_id_pkg::ADDR_CONTROL && !data[0]) begin
       enable_zero_known = 1'b1;
+    end
+    if (!write && address == dot_id_pkg::ADDR_CONTROL && enable_either) begin
+      settle_enable(read_data[0]);
     end
 
     // a read holds the request one more cycle, so the rules see cfg_rdata held
@@ -538,13 +556,31 @@ module dot_id_decoder_tb;
     taken_queue.delete();
   endtask
 
-  // a write of CONTROL.enable = 1 that has not been acknowledged is done again after the reset
+  // The enable after a reset depends on the access in flight when the reset began. A write
+  // of CONTROL.enable = 1 that the host had not yet seen acknowledged may still take effect.
+  task automatic begin_core_reset();
+    reset_meets_enable = access_open && access_sets_enable;
+    reset_write_open = 1'b0;
+    core_rst_n = 1'b0;
+  endtask
+
   task automatic release_core_reset();
     core_rst_n = 1'b1;
-    if (!(access_open && access_sets_enable)) begin
+    ready_since_reset = 1'b0;
+    if (!reset_meets_enable) begin
       enable_zero_known = 1'b1;
+      enable_either = 1'b0;
     end
     driver_hold = 1'b0;
+  endtask
+
+  // an enable left open by a core reset is settled by the next read of CONTROL
+  task automatic settle_enable(input logic enable);
+    if (!enable && ready_since_reset) begin
+      fail("CONTROL.enable reads 0, but dot_in_ready rose after the core reset");
+    end
+    enable_zero_known = !enable;
+    enable_either = 1'b0;
   endtask
 
   task automatic core_reset(input int unsigned cycles);
@@ -552,14 +588,17 @@ module dot_id_decoder_tb;
       fail($sformatf("CORE_RESET of %0d cycles is shorter than the 4 that the interface requires", cycles));
     end
     stop_driver();
-    core_rst_n = 1'b0;
+    begin_core_reset();
     repeat (cycles) @(negedge core_clk);
     discard_queues();
     release_core_reset();
   endtask
 
+  // An acknowledge by the third reg_clk cycle of the reset may come from the core's first pass,
+  // so the write is then either cleared or done again. A later one follows the repeated access.
   task automatic write_core_reset(input int unsigned delay, input logic [11:0] address, input logic [31:0] data);
     bit acknowledged_before;
+    bit early_ack;
     stop_driver();
     fork
       cfg_write(address, data);
@@ -567,10 +606,25 @@ module dot_id_decoder_tb;
         wait (cfg_req === 1'b1);
         repeat (delay > 0 ? delay : 1) @(negedge core_clk);
         acknowledged_before = !access_open;
-        core_rst_n = 1'b0;
-        repeat (8) @(negedge core_clk);
-        discard_queues();
-        release_core_reset();
+        early_ack = cfg_ack === 1'b1;
+        begin_core_reset();
+        fork
+          begin
+            repeat (8) @(negedge core_clk);
+            discard_queues();
+            release_core_reset();
+          end
+          repeat (3) begin
+            @(negedge reg_clk);
+            early_ack |= cfg_ack === 1'b1;
+          end
+        join
+        if (reset_meets_enable && early_ack) begin
+          enable_either = 1'b1;
+        end
+        reset_write_open = 1'b1;
+        reset_write_either = early_ack;
+        reset_write_address = address;
       end
     join
     if (acknowledged_before) begin
@@ -615,7 +669,7 @@ module dot_id_decoder_tb;
     stop_driver();
     /* verilator lint_off ZERODLY */
     #(core_period / 8.0);
-    core_rst_n = 1'b0;
+    begin_core_reset();
     #(core_period / 4.0);
     /* verilator lint_on ZERODLY */
     if (dot_in_ready !== 1'b0) begin
@@ -774,7 +828,10 @@ module dot_id_decoder_tb;
       end
       OP_READ_EITHER: begin
         cfg_read(address, data);
-        if (data !== op[31:0] && !(latest_read.exists(address) && data === latest_read[address])) begin
+        if (reset_write_open && address == reset_write_address && !reset_write_either && data !== op[31:0]) begin
+          fail($sformatf("read of %h gave %h, expected %h, because the write was acknowledged only after the core reset",
+                         address, data, op[31:0]));
+        end else if (data !== op[31:0] && !(latest_read.exists(address) && data === latest_read[address])) begin
           if (latest_read.exists(address)) begin
             fail($sformatf("read of %h gave %h, expected %h or %h", address, data, op[31:0], latest_read[address]));
           end else begin
@@ -782,6 +839,9 @@ module dot_id_decoder_tb;
           end
         end
         latest_read[address] = data;
+        if (address == reset_write_address) begin
+          reset_write_open = 1'b0;
+        end
       end
       OP_TEST_MODE: begin
         @(negedge core_clk);
@@ -870,8 +930,14 @@ module dot_id_decoder_tb;
     measure_first = 0;
     measure_last = 0;
     enable_zero_known = 1'b0;
+    enable_either = 1'b0;
+    ready_since_reset = 1'b0;
     access_open = 1'b0;
     access_sets_enable = 1'b0;
+    reset_meets_enable = 1'b0;
+    reset_write_open = 1'b0;
+    reset_write_either = 1'b0;
+    reset_write_address = '0;
     ack_low_time = -1.0;
     valid_percent = 100;
     ready_percent = 100;
