@@ -39,6 +39,7 @@ OP_MEASURE = 0x0E
 OP_LATENCY = 0x0F
 OP_IDLE_WAIT = 0x10
 OP_COMMENT = 0x11
+OP_READ_CORE_RESET = 0x12
 
 PIXEL = 16
 ROW_HEIGHT = 128 * PIXEL
@@ -447,6 +448,15 @@ class Script:
         self.op(OP_READ_EITHER, (address & 0xFFF) << 32 | (data & ((1 << width) - 1)))
         self.write(address, self.decoder.read(address))
         self.cycles += 3 * REGISTER_ACCESS_CYCLES + 80
+
+    def read_core_reset(self, address):
+        # the read is done again after the reset, but cfg_rdata keeps the value acknowledged first
+        assert address in SHADOWS
+        value = self.decoder.read(address)
+        self.op(OP_READ_CORE_RESET, (address & 0xFFF) << 32 | value)
+        self.after_core_reset()
+        self.cycles += 2 * REGISTER_ACCESS_CYCLES + 20
+        return value
 
     def reg_reset(self, cycles=6):
         self.op(OP_REG_RESET, cycles)
@@ -1150,6 +1160,12 @@ def core_reset():
     # cycles the core has not taken it, so the bench holds the read to the new value.
     for delay in ENABLE_RESET_DELAYS:
         script.write_core_reset_late(delay, ADDR_CONTROL, 1)
+
+    # a read whose request is held through a core reset
+    script.write(ADDR_DISP_MAX, pixels(250))
+    script.read_core_reset(ADDR_DISP_MAX)
+    script.read(ADDR_DISP_MAX)
+
     script.read(ADDR_CONTROL)
     script.write(ADDR_CONTROL, 1)
     entry = ADDR_PATTERN + 2 * (ROW_PARTIAL * SLOTS + 3)

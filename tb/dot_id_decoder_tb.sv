@@ -25,6 +25,7 @@ module dot_id_decoder_tb;
   localparam logic [7:0] OP_LATENCY = 8'h0F;
   localparam logic [7:0] OP_IDLE_WAIT = 8'h10;
   localparam logic [7:0] OP_COMMENT = 8'h11;
+  localparam logic [7:0] OP_READ_CORE_RESET = 8'h12;
 
   // waits and time-outs, in reg_clk cycles for the register port and core_clk cycles otherwise
   localparam int CFG_PHASE_TIMEOUT = 2000;
@@ -32,6 +33,7 @@ module dot_id_decoder_tb;
   localparam int DRAIN_TIMEOUT = 20000;
   localparam int SETTLE_CYCLES = 20;
   localparam int CORE_RESET_WINDOW = 8;
+  localparam int READ_HOLD_CYCLES = 12;
 
   // reg_clk is started 17.3 ns in, so that its edges keep clear of core_clk edges
   localparam real REG_PERIOD = 50.0;
@@ -487,14 +489,8 @@ module dot_id_decoder_tb;
     cfg_wdata = host_random();
   endtask
 
-  task automatic cfg_access(input logic write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data);
+  task automatic wait_ack_high(input logic write, input logic [11:0] address);
     int cycles;
-
-    wait_ack_low();
-    raise_request(write, address, data);
-
-    // acknowledge
     cycles = 0;
     do begin
       @(negedge reg_clk);
@@ -503,6 +499,26 @@ module dot_id_decoder_tb;
         time_out($sformatf("no cfg_ack for the %s of %h", write ? "write" : "read", address));
       end
     end while (cfg_ack !== 1'b1);
+  endtask
+
+  task automatic wait_release(input logic write, input logic [11:0] address);
+    int cycles;
+    cycles = 0;
+    do begin
+      @(negedge reg_clk);
+      cycles++;
+      if (cycles > CFG_PHASE_TIMEOUT) begin
+        time_out($sformatf("cfg_ack stayed high after the %s of %h", write ? "write" : "read", address));
+      end
+    end while (cfg_ack !== 1'b0);
+    ack_low_time = $realtime;
+  endtask
+
+  task automatic cfg_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    wait_ack_low();
+    raise_request(write, address, data);
+    wait_ack_high(write, address);
     read_data = cfg_rdata;
     access_open = 1'b0;
     if (write && address == dot_id_pkg::ADDR_CONTROL && !data[0]) begin
@@ -517,17 +533,7 @@ module dot_id_decoder_tb;
       @(negedge reg_clk);
     end
     drop_request();
-
-    // release
-    cycles = 0;
-    do begin
-      @(negedge reg_clk);
-      cycles++;
-      if (cycles > CFG_PHASE_TIMEOUT) begin
-        time_out($sformatf("cfg_ack stayed high after the %s of %h", write ? "write" : "read", address));
-      end
-    end while (cfg_ack !== 1'b0);
-    ack_low_time = $realtime;
+    wait_release(write, address);
   endtask
 
   task automatic cfg_write(input logic [11:0] address, input logic [31:0] data);
@@ -630,6 +636,24 @@ module dot_id_decoder_tb;
     if (acknowledged_before) begin
       fail("WRITE_CORE_RESET was acknowledged before the core reset began, so the reset missed the access");
     end
+  endtask
+
+  // The host keeps the request of an acknowledged read up through a core reset, so the core
+  // reads again after the reset while cfg_rdata must still hold the first value.
+  task automatic read_core_reset(input logic [11:0] address, output logic [31:0] read_data);
+    stop_driver();
+    wait_ack_low();
+    raise_request(1'b0, address, '0);
+    wait_ack_high(1'b0, address);
+    read_data = cfg_rdata;
+    access_open = 1'b0;
+    begin_core_reset();
+    repeat (8) @(negedge core_clk);
+    discard_queues();
+    release_core_reset();
+    repeat (READ_HOLD_CYCLES) @(negedge reg_clk);
+    drop_request();
+    wait_release(1'b0, address);
   endtask
 
   task automatic write_reg_reset(input int unsigned delay, input logic [11:0] address, input logic [31:0] data);
@@ -841,6 +865,13 @@ module dot_id_decoder_tb;
         latest_read[address] = data;
         if (address == reset_write_address) begin
           reset_write_open = 1'b0;
+        end
+      end
+      OP_READ_CORE_RESET: begin
+        read_core_reset(address, data);
+        latest_read[address] = data;
+        if (data !== op[31:0]) begin
+          fail($sformatf("read of %h gave %h, expected %h", address, data, op[31:0]));
         end
       end
       OP_TEST_MODE: begin
