@@ -125,6 +125,8 @@ Known weaknesses
   RTL does. A design with other crossing latencies could clear the write there
   and still meet the interface document, and would fail that case.
 * The store and core_reset cases that catch mutants rest on cycle timing, so a
-  change of RTL latency can take their effect away without failing them.
+  change of RTL latency can take their effect away without failing them. The
+  read held through a core reset, for one, drops cfg_req 12 reg_clk cycles
+  after the release, and a slower repeat of the read would fall after it.
 * cfg_rdata is not checked while cfg_ack is low, where the interface leaves it
-  undefined, so one mutant of the register port survives.
+  undefined.

@@ -7,7 +7,9 @@ modules and 20 more in control logic. A mutant is caught when a bench run fails
 or hangs. The first pass caught 25 of the 30, under the bar of 85%, and 17 of
 the 20. Each survivor was traced to an input that shows it at the ports, and a
 directed case was added to the script of the run whose topic fits. The second
-pass caught 28 of the 30 and 19 of the 20.
+pass caught 28 of the 30 and 19 of the 20. The third pass, the sign-off run of
+commit 6822fc1, caught 29 of the 30 and 19 of the 20. The two mutants left are
+shown below to change nothing at the ports.
 
 ::
 
@@ -17,11 +19,16 @@ pass caught 28 of the 30 and 19 of the 20.
             note: survivor 10 (all): rtl/cfg_port.sv:60: u_cfg_port.finish_request inverted in 'finish_request & ~hold_write', in the logic of u_cfg_port.load_read_data
             note: survivor 25 (all): bit 15 of 'not' stuck at 0, in the logic of u_store.slot_column (Yosys's $not, pin Y, bit 15 of 24)
             note: survivor 110 (control): rtl/relaxation.sv:465: '~lookup_clear' stuck at 1, in the logic of u_relaxation.issue
+    PASS  mutants      2 of 2 items passed, 211 s
+            note: survivor 25 (all): bit 15 of 'not' stuck at 0, in the logic of u_store.slot_column (Yosys's $not, pin Y, bit 15 of 24)
+            note: survivor 109 (control): rtl/relaxation.sv:465: '~lookup_clear' stuck at 1, in the logic of u_relaxation.issue
 
 The first pass read the RTL before commit 8c52659 and the second after it. That
 commit only guards assertions on a known reset level, and the mutant check
 strips assertions, so both passes drew the same mutants. Only the line numbers
-in relaxation.sv moved by one.
+in relaxation.sv moved by one. The third pass draws the same mutants, numbered
+as before except that the ~lookup_clear mutant is now 109 and the request-level
+mutant (108 above) is 107.
 
 Write-backs against ingest
 --------------------------
@@ -90,8 +97,8 @@ cycles catch the mutant.
      - caught, test=claims
    * - 10 (all)
      - cfg_port.sv:60, finish_request inverted in load_read_data
-     - none, see below
-     - survived
+     - test=core_reset, a read held through a core reset
+     - caught, test=core_reset
    * - 19 (all)
      - relaxation.sv:382, write enable of g_slot[2].g_dot[4] inverted
      - test=claims, rows of exactly six dots
@@ -108,8 +115,8 @@ cycles catch the mutant.
      - cfg_port.sv:58, ~request_seen stuck at 1 in drop_request
      - test=core_reset, DISP_MAX written 17 cycles before the reset
      - caught, test=core_reset
-   * - 110 (control)
-     - relaxation.sv:464, ~lookup_clear stuck at 1 in issue
+   * - 110 (control), now 109
+     - relaxation.sv:465, ~lookup_clear stuck at 1 in issue
      - none, see below
      - survived
 
@@ -119,17 +126,22 @@ cycles catch the mutant.
    * - Figure
      - First pass
      - Second pass
+     - Third pass
    * - Mutants caught, all
      - 25 of 30 (83.3%)
      - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%)
    * - Mutants caught, control
      - 17 of 20 (85%)
+     - 19 of 20 (95%)
      - 19 of 20 (95%)
    * - Lines covered
      - 1,203 of 1,207 (99.67%)
      - 1,205 of 1,207 (99.83%)
+     - 1,205 of 1,207 (99.83%)
    * - Branches covered
      - 459 of 463 (99.14%)
+     - 461 of 463 (99.57%)
      - 461 of 463 (99.57%)
 
 Coverage
@@ -149,27 +161,50 @@ than any core access, so only a shorter reset reaches it, and no script
 operation gives one. dot_egress.sv:86 is the default arm of a walk of three
 states in a two-bit code, which no input reaches.
 
+Read held through a core reset
+------------------------------
+
+Survivor 10 loads cfg_rdata in every reg_clk cycle after a read request has
+been taken, except the cycle in which cfg_ack rises. Within one access this
+differs only while cfg_ack is low, where the interface document leaves
+cfg_rdata undefined. It shows once the core reads twice under one request. A
+host may keep cfg_req high after cfg_ack rises, and a request that the host
+still holds when a core reset comes is done again after the reset. cfg_rdata
+must still hold the value acknowledged first until cfg_req falls.
+
+A new script operation reads a register, holds cfg_req through a core reset of
+8 cycles and drops it 12 reg_clk cycles after the release. The core_reset run
+writes DISP_MAX to 250 px, reads it this way and reads it again (0x7FFF). The
+existing rule on cfg_rdata while cfg_ack is high catches the mutant:
+
+::
+
+    ERROR at 257692.300 ns, script word 695: cfg_rdata changed from 00000fa0 to 00007fff while cfg_ack was high
+
 Survivors left
 --------------
 
-Survivor 10 loads cfg_rdata in every reg_clk cycle after a read request has
-been taken, except the cycle in which cfg_ack rises. The value at that edge was
-already loaded one cycle earlier, because the read data is held before the
-acknowledge crosses. cfg_rdata therefore differs only while cfg_ack is low, where
-the interface document (Dot-ID decoder interface, Register port) leaves it
-undefined and the bench does not look.
+Survivor 25 clears bit 3 of the column in slot 2 of a stream buffer in every
+cycle in which that stream is granted a row and issues no read. The mutated
+not gate belongs to the grant branch at dot_store.sv:468. A grant needs an empty
+buffer (stream_used of zero), and the builder and egress take a column only
+from a filled slot. Every later fill of slot 2 follows a read issued into it,
+which rewrites all six bits, or a marker written at the grant itself, whose
+column is zero. A k-induction proof (depth 12) on a copy of dot_store with a
+ghost bit for the cleared column shows, for any input sequence, that slot 2 is
+never filled and has no read in flight while its column is cleared. Seven assertions per stream were proved, among them that
+stream_used equals the filled slots plus the reads in flight. With the empty
+buffer taken out of the builder's grant, the same proof fails at step 6. The
+copy is not kept in the project.
 
-Survivor 25 clears bit 3 of the column in slot 2 of the builder's read buffer
-at every builder grant. A grant needs an empty buffer (stream_used of zero), so
-the bit is either rewritten by the next read into that slot before it is used,
-or belongs to the marker of an empty row, whose column is zero.
-
-Survivor 110 lets pass 2 issue in the cycle after the last row of a frame, the
-cycle that is kept free for the clear of the claim bitmap. Nothing is ready to
-issue then. The next frame's rows reach relaxation only after the store has
-retired all 32 rows of the frame, and row 31 retires only after its last
-write-back, several cycles later. A monitor on every run never saw a ready row
-in that cycle.
+Survivor 109 lets pass 2 issue in the cycle after row 31 of a frame, which is
+kept free for the clear of the claim bitmap. Nothing can be ready in that
+cycle. Rows 29 to 31 have left pass 2, and the store takes no dot of the next
+frame until all 32 rows of the frame have retired (dot_store.sv:139). Row 31
+retires only after its write-back, which follows its own pass 2. A monitor
+added to a copy of the testbench saw 88 such cycles over the ten runs, none with
+a ready row. The next row became ready at least 31 cycles after the clear.
+This was not proved formally.
 
 Findings
 --------
@@ -210,15 +245,58 @@ the reset with every other register. core_reset.mem gained the case at delays of
 20 to 23 core cycles, read back with READ_EITHER against the reset value, and
 passes.
 
-The bench's handling of CONTROL at delays of 17 to 19 cycles stays a listed
-weakness of the bench (Dot-ID decoder verification, Known weaknesses).
+Enable after a core reset in mid-write
+--------------------------------------
+
+The false error on CONTROL at 17 to 19 cycles came from the testbench. It
+decided at the release of the core reset whether the write of enable = 1 was
+still open, and by then the host had seen cfg_ack, which comes from the core's
+first pass. The decoder then did the write again, since the request level was
+still up, and dot_in_ready rose.
+
+The testbench now decides from the access in flight when core_rst_n falls. A
+write of enable = 1 that the host has not yet taken as acknowledged leaves the
+enable open. When cfg_ack reaches the port within three reg_clk cycles of the
+reset, either outcome is accepted, and the next read of CONTROL settles it. That
+read fails if it gives 0 after dot_in_ready has risen. A later acknowledge can
+only come from the repeated write, so READ_EITHER after it accepts only the new
+value. The core_reset run writes CONTROL at 12, 17, 18 and 19 cycles and reads
+it back with READ_EITHER.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case in test=core_reset
+     - Earlier testbench
+     - New testbench
+   * - CONTROL = 1 at 17, 18, 19 cycles
+     - fails, dot_in_ready is high while CONTROL.enable is 0
+     - passes, the write is done again (enable reads 1)
+   * - CONTROL = 1 at 12 cycles
+     - passes
+     - passes, held to the new value
+   * - DISP_MAX read held through a core reset
+     - not in the script
+     - passes, catches survivor 10
+
+::
+
+    ERROR at 249750.000 ns, script word 681: dot_in_ready is high while CONTROL.enable is 0
+
+Each new rule was seen to fail on a copy of the RTL that is not kept. With
+CONTROL.enable reading 0, the run reports "CONTROL.enable reads 0, but
+dot_in_ready rose after the core reset". With register writes ignored for 31
+core cycles after a core reset, it reports "read of 001 gave 00000000, expected
+00000001, because the write was acknowledged only after the core reset".
 
 Not checked
 -----------
 
-All ten runs pass on the RTL in 3.6 s together (bench_score_cycles_per_dot 4,
-bench_score_latency 9, unchanged). The four changed runs (stalls, store,
-claims, core_reset) also pass in the four-state simulator. The runs on the
-synthesized and final netlists were not repeated with the new scripts, and the
-store and core_reset cases rest on cycle timing, so a change of RTL latency can
-take their effect away without failing them.
+In the second pass the four changed runs (stalls, store, claims, core_reset)
+also passed in the four-state simulator. All ten runs pass on the RTL in 3.9 s
+together in the third pass (bench_score_cycles_per_dot 4, bench_score_latency
+9, unchanged). The runs on
+the synthesized and final netlists and in the four-state simulator were not
+repeated with the new scripts and testbench. The store and core_reset cases
+rest on cycle timing, so a change of RTL latency can take their effect away
+without failing them.
