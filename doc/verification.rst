@@ -44,7 +44,8 @@ and the registers behind stopped clock gates take their reset values only on
 the falling edge that the second assertion gives them.
 
 Script operations are one 64-bit word each: register write and read (also
-with a reset of either domain in mid-access), input dot, expected beat,
+with a reset of either domain in mid-access, and a read held through a core
+reset), input dot, expected beat,
 synchronization, reset of either domain, test mode, reset bypass, traffic
 shaping, the throughput measurement window and the latency read.
 
@@ -95,8 +96,8 @@ Runs
    * - ``test=core_reset``
      - A core reset while a frame streams in, an access in the first cycle
        after it, core resets during writes of CONTROL, DISP_MAX and a table
-       entry, and the window examples again after the reset (table and fences
-       kept).
+       entry, a read whose request is held through a core reset, and the
+       window examples again after the reset (table and fences kept).
    * - ``test=reg_reset``
      - A reg reset while a frame streams (the dots still match), reg resets
        during writes at three delays, each followed by a read that accepts the
