@@ -92,8 +92,10 @@ inverters.
 Sign-off
 --------
 
-The whole sign-off of run base passes every check that applies (29), with
-drc now reading the kit's density rules too:
+The whole sign-off of run base passed every check that applies (30) at
+commit fdadb0d, with drc now reading the kit's density rules too. It ran again
+at commit 5dd8fc6 on the same layout with the testbench of run record Mutants
+and coverage (third pass), and passed again with the figures below:
 
 ::
 
@@ -102,9 +104,12 @@ drc now reading the kit's density rules too:
     PASS  clocks       16 of 16 items passed
     PASS  drc          3 of 3 items passed
             note: the kit's density deck bounds each metal from above, over the whole die; it has no minimum and no windows
+    PASS  gatesim      20 of 20 items passed
     PASS  mutants      2 of 2 items passed
-            note: survivor 10 (all): rtl/cfg_port.sv:60: u_cfg_port.finish_request inverted in 'finish_request & ~hold_write', ...
-    SIGNOFF PASS dot_id_decoder
+            note: survivor 25 (all): bit 15 of 'not' stuck at 0, in the logic of u_store.slot_column (Yosys's $not, pin Y, bit 15 of 24)
+            note: survivor 109 (control): rtl/relaxation.sv:465: '~lookup_clear' stuck at 1, in the logic of u_relaxation.issue
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS dot_id_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
@@ -139,6 +144,9 @@ drc now reading the kit's density rules too:
    * - Utilization of the whole core
      - 42.1%
      - 42.0%
+   * - Mutants caught
+     - 28 of 30, 19 of 20
+     - 29 of 30, 19 of 20
    * - Failed checks
      - crossings
      - none

@@ -9,53 +9,57 @@ projector ID. It is one flat block, `dot_id_decoder`, on sky130hd at 80 MHz,
 with ten sky130_sram_1kbyte_1rw1r_32x256_8 macros: eight for the pattern table
 and two for the dot store.
 
-![routed layout](runs/first_signoff/routed.png)
+![routed layout](runs/rtl_freeze/routed.png)
 
-**Status: not signed off.** The full design is routed to GDS and the whole
-sign-off command has run on it in both modes: 28 checks pass and one,
-`crossings`, fails (signoff/pending). RTL freeze is not declared yet, because
-that failure calls for an RTL change.
+**Status: signed off.** The full design is routed to GDS, and the whole
+sign-off command, run on it in both modes, gives SIGNOFF PASS, with nothing
+pending. The RTL is frozen at commit fe2318f, with 40,753 cells at synthesis
+(573,551 um2 with scan flip-flops) and an outline of 3,190.10 by 1,993.76 um
+from 46% utilization (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
-Figures come from the runs named; the layout and sign-off figures are those of
-run base (runs/first_signoff.rst) at commit 7b1fb02, whose RTL is that of
-commit 8c52659. Figures that rest on the
-SRAMs' typical-only timing view are estimates.
+Figures come from the runs named. The layout and sign-off figures are those of
+run base (runs/rtl_freeze.rst), built at commit fdadb0d and signed off again
+at commit 5dd8fc6 with the same layout and the final testbench. The RTL is that of
+commit fe2318f. Figures that rest on the SRAMs' typical-only
+timing view are estimates.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| core_clk | 80 MHz at ss_100C_1v60 | setup slack +1.196 ns (func, slow), hold +0.125 ns (fast); SRAM paths are estimates | runs/first_signoff.rst |
+| core_clk | 80 MHz at ss_100C_1v60 | setup slack +1.357 ns (func, slow), hold +0.117 ns (fast); SRAM paths are estimates | sign-off slack |
+| Scan shift | 25 MHz | setup slack +17.478 ns, hold +0.117 ns | sign-off slack |
 | Setup and hold uncertainty | 375 ps and 50 ps | in the constraints, checked by sign-off sdc | constraints/func.sdc |
 | Throughput | one dot every 16/lanes cycles | 4 lanes, 4.000 cycles per dot, so 16.0 | bench test=workload |
 | Scoring latency | top two within 9 cycles | 9 cycles on RTL, synthesized and routed netlists | bench test=workload, make check-latency |
 | Macros | ten 256x32, none of the withdrawn shape | ten, checked in CI | make check-withdrawn |
-| Cells | about 38,000 (estimate) | 40,823 at synthesis | sign-off size |
-| Outline | about 1.6:1 from 46% utilization | 3,190.10 by 1,993.76 um, 46.0% (42.1% of the whole core) | doc/floorplan.rst |
+| Cells | about 38,000 (estimate) | 40,753 at synthesis | sign-off size |
+| Outline | about 1.6:1 from 46% utilization | 3,190.10 by 1,993.76 um, 46.0% at the floorplan (42.0% of the whole core after routing) | make check-floorplan, sign-off placement |
 | Keep-out | south-east eighth, no cells or met1 to met4 | empty, checked in CI | make check-floorplan |
 | Layers | signals met1 to met4, grid met4 and met5 | met5 signal wire 0 um | sign-off routing |
-| Port budgets | 5.0, 5.6 and 20 ns | met in sign-off timing | sign-off slack |
-| Static IR drop | 3% per rail | 0.48% (8.7 mV), 6 mW per macro | sign-off ir |
-| Power | | 131.9 mW on the workload (typical corner, macros estimated) | sign-off power |
-| DRC, LVS | clean | 0 and 0 | sign-off drc, lvs |
-| Sign-off | SIGNOFF PASS | FAIL: crossings open, all else passes | signoff/pending |
+| Port budgets | 5.0, 5.6 and 20 ns | met; port skew 0.072 ns | sign-off slack, clocks |
+| Static IR drop | 3% per rail | 0.47% (8.4 mV), 6 mW per macro (estimate) | sign-off ir |
+| Power | | 131.2 mW on the workload (typical corner, macros estimated) | sign-off power |
+| DRC, LVS | clean | 0 and 0, metal density included | sign-off drc, lvs |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | sign-off coverage, mutants |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | runs/rtl_freeze.rst |
 
 ## Closed and open
 
 Closed: the specification and interface, the reference model, the RTL of every
-unit at full size, the testbench with ten runs that pass against the model on
-RTL and netlists, coverage (99.8% of lines, 99.6% of branches) and mutants
-(28 of 30, 19 of 20), the lane count from the first synthesis, the floorplan
-with its keep-out and pin sides, the power grid, scan insertion and stitching,
-the clock tree, routing, GDS, and the own checks (scan shift through every
-chain, four-state reset, latency on the netlists).
+unit at full size and its freeze, the testbench with ten runs that pass
+against the model on RTL and netlists, coverage and mutants in CI, the lane
+count from the first synthesis, the floorplan with its keep-out and pin sides,
+the power grid, scan insertion and stitching, the clock tree, routing, GDS,
+the whole sign-off, the own checks (scan shift through every chain, four-state
+reset, latency on the netlists), and the hand-off views of `make handoff`.
 
-Open: the crossings check (the synchronized core reset reaches clock-gate
-enables through logic in cfg_regs and other units; the RTL is to take the reset
-out of the gate enables), then RTL freeze; global-route overflow of 112 tracks
-at one channel mouth (detailed routing is clean); `make handoff`, written but
-not run; metal density rules, not checked. signoff/pending lists every open
-sign-off item.
+Open: two mutant survivors, each with its reason in runs/mutants.rst; the
+listed weaknesses of the testbench (doc/verification.rst, Known weaknesses);
+global-route overflow of 53 tracks spread over the die (detailed routing is
+clean); the hand-off views have not been read back into a top; the sign-off
+equivalence of RTL and netlist rests on random simulation for 249 of its
+41,334 compare points, where the proof did not close.
 
 ## Use
 
