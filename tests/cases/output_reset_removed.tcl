@@ -17,7 +17,7 @@ for {set depth 0} {$depth < 16 && $register eq ""} {incr depth} {
     if {$driver eq ""} break
     if {[$driver findITerm RESET_B] ne "NULL"} {
         set register $driver
-    } elseif {[regexp {__(buf|clkbuf|inv|clkinv)_} [[$driver getMaster] getName]]} {
+    } elseif {[regexp {__(buf|bufinv|clkbuf|inv|clkinv)_} [[$driver getMaster] getName]]} {
         set net [[$driver findITerm A] getNet]
     } else {
         break
