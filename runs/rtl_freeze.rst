@@ -179,3 +179,14 @@ the clock tree on while the first sign-off of this layout was reading them. A
 second build at the flow's thread count gave a DEF identical to the first
 build's, byte for byte, and the sign-off figures above come from a run on that
 build with nothing else running.
+
+On the new layout, repair drives dot_out_valid from a
+sky130_fd_sc_hd__bufinv_8. The bad input of the reset check, which removes the
+reset of the register behind that port, followed only buffers and inverters
+and stopped there, so CI's reset-bad-input step failed before the check ran.
+The case now follows that cell too, and the reset check fails on it, on the
+placed and on the routed netlist:
+
+::
+
+    FAIL: dot_out_valid is X at 37.5 ns, where its reset value is 0
