@@ -79,3 +79,8 @@ max = 16.0
 [[goal]]
 figure = "bench_max_score_latency"
 max = 9
+
+# outline fixed at RTL freeze: 3,190.10 by 1,993.76 um from 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6361000
