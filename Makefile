@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 STAGE = scripts/stage.sh
 
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.mk flow/flow.sdc constraints/func.sdc \
-    flow/outline.tcl flow/keepout.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
+    flow/keepout.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
     flow/tapcell.tcl flow/pdn.tcl flow/floorplan_done.tcl
 PLACE_INPUTS = flow/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/padding.tcl \
     flow/sram_pin_buffers.tcl flow/place_done.tcl
@@ -42,7 +42,7 @@ GRT_INPUTS = flow/route.mk flow/global_route_done.tcl
 ROUTE_INPUTS = flow/route.mk flow/detail_route_done.tcl flow/fillcell_done.tcl
 GDS_INPUTS = flow/final.mk flow/final_done.tcl flow/stream_tech.tcl scripts/gds_pins.py
 
-.PHONY: kit synth synth-count do-synth do-synth-count floorplan do-floorplan place do-place \
+.PHONY: kit synth synth-count do-synth do-synth-count floorplan do-floorplan outline place do-place \
     congestion mode-timing cts grt route gds do-gds picture routed-picture check-floorplan check-floorplan-case check-flow check-withdrawn \
     equiv early function ci-flow tools ci clean-run signoff handoff
 
@@ -90,6 +90,10 @@ place: floorplan
 
 do-place:
 	$(ORFS) do-place
+
+# outline that the solver gives for the netlist of this run, against the frozen one
+outline: floorplan
+	$(ORFS) run RUN_SCRIPT=flow/outline_report.tcl RUN_LOG_NAME_STEM=2_outline | grep "^outline:"
 
 # trial global route of the placed design
 congestion: place
@@ -155,13 +159,19 @@ check-floorplan: place
 	    || { grep -v "^\[INFO" $(REPORTS)/check_place.txt; exit 1; }
 	grep "^ok\|^FAIL\|^check" $(REPORTS)/check_place.txt
 
-# the check must fail on a layout with a macro moved into the keep-out
+# the check must fail on a layout with a macro moved into the keep-out and on one with the
+# die a site wider
 check-floorplan-case: place
 	LAYOUT_LEFS="$(LAYOUT_LEFS)" CASE_DEF=$(PLACED_DEF) CASE_OUT=$(RUN_DIR)/cases/macro_in_keepout.def \
 	    openroad -no_init -exit tests/cases/macro_in_keepout.tcl > /dev/null
 	! LAYOUT_LEFS="$(LAYOUT_LEFS)" CHECK_STAGE=place CHECK_DEF=$(RUN_DIR)/cases/macro_in_keepout.def \
 	    openroad -no_init -exit scripts/check_floorplan.tcl > $(RUN_DIR)/cases/macro_in_keepout.txt 2>&1
 	grep "^FAIL" $(RUN_DIR)/cases/macro_in_keepout.txt
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" CASE_DEF=$(PLACED_DEF) CASE_OUT=$(RUN_DIR)/cases/die_widened.def \
+	    openroad -no_init -exit tests/cases/die_widened.tcl > /dev/null
+	! LAYOUT_LEFS="$(LAYOUT_LEFS)" CHECK_STAGE=place CHECK_DEF=$(RUN_DIR)/cases/die_widened.def \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(RUN_DIR)/cases/die_widened.txt 2>&1
+	grep "^FAIL: die .* differs from the frozen" $(RUN_DIR)/cases/die_widened.txt
 
 # the flow read every constraint and left no endpoint untimed
 check-flow: place

@@ -5,10 +5,12 @@ The decoder is one flat block on sky130hd with ten
 sky130_sram_1kbyte_1rw1r_32x256_8 macros of 479.78 by 397.50 um. The macros
 take about three quarters of the placed area, so the floorplan is laid out
 around them: two rows of five, with a middle channel between the rows for
-port 0 of every macro and north and south channels for port 1. The flow solves
-the outline again at every synthesis until RTL freeze fixes it. The figures
-below are those of the synthesis of the frozen RTL and of the floorplan that
-the flow built from it (run record RTL freeze).
+port 0 of every macro and north and south channels for port 1. The outline was solved at every synthesis until RTL freeze and is fixed
+since then: the flow takes the frozen die and core as set figures, the
+floorplan check fails on any other outline, and ``make outline`` prints what
+the solver below would give for the netlist of the run, for comparison. The
+figures below are those of the synthesis of the frozen RTL and of the
+floorplan that the flow built from it (run record RTL freeze).
 
 Outline
 -------
@@ -40,7 +42,8 @@ is
 
    (1.6 H - 9.20)(H - 10.88) - (0.8 H - 4.60)(H / 4 - 5.44)
 
-which the flow solves for H, then rounds the core up to whole sites and rows.
+which the solver (``make outline``) solves for H, then rounds the core up to
+whole sites and rows.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +51,8 @@ which the flow solves for H, then rounds the core up to whole sites and rows.
    * - Figure
      - Value
    * - Standard cells at synthesis, flip-flops as scan flip-flops
-     - 573,551 um2 (40,763 cells, 13,560 flip-flops)
+     - 573,551 um2 (40,753 cells, 13,560 of them flip-flops; the netlist holds
+       40,763 instances with the ten macros)
    * - Macros
      - 1,907,126 um2
    * - Target utilization

@@ -1,11 +1,12 @@
-# outline, solved for the starting utilization
+# outline, fixed at RTL freeze
+# The outline was solved for 46% utilization from the synthesis of the frozen RTL. It stays
+# fixed from then on, so that netlist changes move neither the macros, the pins, the keep-out
+# nor the supply feed points; make outline prints what the solver gives for the netlist of today.
+export DIE_AREA = 0 0 3190.10 1993.76
+export CORE_AREA = 4.60 5.44 3185.50 1988.32
 export FLOORPLAN_UTILIZATION = 46
 export FLOORPLAN_ASPECT = 1.6
 export FLOORPLAN_MARGIN = 4.6
-# The outline script sets both areas before the floorplan is made.
-export DIE_AREA = solved
-export CORE_AREA = solved
-export PRE_FLOORPLAN_TCL = flow/outline.tcl
 
 # keep-out and scan flip-flops
 export POST_FLOORPLAN_TCL = flow/floorplan.tcl

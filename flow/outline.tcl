@@ -1,5 +1,5 @@
-# Utilization counts standard cells, taps and macros over the core less the keep-out, and
-# the outline is solved for its target before the floorplan is made.
+# Utilization counts standard cells, taps and macros over the core less the keep-out. The
+# outline was solved for its target by this script until RTL freeze; make outline runs it still.
 
 set block [ord::get_db_block]
 set site_width 0.46

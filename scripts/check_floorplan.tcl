@@ -71,7 +71,16 @@ foreach net [$block getNets] {
     }
 }
 
-# outline
+# outline, fixed at RTL freeze
+set frozen [dict create die {0.00 0.00 3190.10 1993.76} core {4.60 5.44 3185.50 1988.32}]
+foreach {name box} [list die $die core $core] {
+    set found [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.2f [um $value] }]
+    if {$found eq [dict get $frozen $name]} {
+        pass "$name ([join $found {, }]) um is the frozen one"
+    } else {
+        fail "$name ([join $found {, }]) um differs from the frozen ([join [dict get $frozen $name] {, }]) um"
+    }
+}
 set aspect [expr {$die_width / $die_height}]
 if {[near $aspect [setting FLOORPLAN_ASPECT] 0.01]} {
     pass [format "outline %.2f x %.2f um, aspect %.3f, long side west to east" $die_width $die_height $aspect]
