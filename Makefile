@@ -44,7 +44,7 @@ GDS_INPUTS = flow/final.mk flow/final_done.tcl flow/stream_tech.tcl scripts/gds_
 
 .PHONY: kit synth synth-count do-synth do-synth-count floorplan do-floorplan outline place do-place \
     congestion mode-timing cts grt route gds do-gds picture routed-picture check-floorplan check-floorplan-case check-flow check-withdrawn \
-    equiv early function ci-flow tools ci clean-run signoff handoff
+    equiv equiv-routed equiv-routed-case early function ci-flow tools ci clean-run signoff handoff
 
 # stages
 kit:
@@ -184,14 +184,15 @@ check-withdrawn: place
 	! grep -l "$(WITHDRAWN)" $(SYNTH_DIR)/$(DESIGN).v $(RESULTS)/1_2_yosys.v $(PLACED_DEF) $(KIT_DIR)/*
 	@echo "no netlist, layout or kit view holds $(WITHDRAWN)"
 
-# whole sign-off of the routed layout, then the own checks on its netlist
+# whole sign-off of the routed layout, then the proof of the routed netlist against the RTL
+# and the own checks on that netlist
 # The sign-off configuration names the files of the base run. SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/signoff.csv.
 FINAL_DEF = $(RESULTS)/6_final.def
 signoff: gds
 	@status=0; \
 	signoff run -j $(NUM_CORES) $(SIGNOFF_FLAGS) signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(RUN) || status=1; \
-	$(MAKE) --no-print-directory -k check-scan check-reset check-latency CHECK_DEF=$(abspath $(FINAL_DEF)) \
+	$(MAKE) --no-print-directory -k equiv-routed check-scan check-reset check-latency CHECK_DEF=$(abspath $(FINAL_DEF)) \
 	    NETLIST_STAGE=routed CHECKS=$(BUILD)/checks/$(RUN)_final || status=1; \
 	exit $$status
 
@@ -212,6 +213,21 @@ handoff: gds
 equiv: place
 	PNR_EXE=$(PNR_EXE) $(EQUIV_CMD) $(RUN_DIR)/equiv $(RESULTS)/3_place.odb $(SYNTH_DIR)/stages \
 	    $(SLOW_LIB) $(KIT_LIB) -- $(SOURCE_FILES)
+
+# the routed netlist, which is the one handed over, against the RTL
+equiv-routed: gds
+	PNR_EXE=$(PNR_EXE) $(EQUIV_CMD) $(RUN_DIR)/equiv_routed $(RESULTS)/6_final.odb $(SYNTH_DIR)/stages \
+	    $(SLOW_LIB) $(KIT_LIB) -- $(SOURCE_FILES)
+
+# the proof must fail on the routed block with one gate swapped
+equiv-routed-case: gds
+	mkdir -p $(RUN_DIR)/cases
+	CASE_ODB=$(RESULTS)/6_final.odb CASE_OUT=$(RUN_DIR)/cases/gate_swapped.odb \
+	    $(PNR_EXE) -exit tests/cases/gate_swapped.tcl > $(RUN_DIR)/cases/gate_swapped.log 2>&1 \
+	    || { tail -5 $(RUN_DIR)/cases/gate_swapped.log; exit 1; }
+	grep "^swapped " $(RUN_DIR)/cases/gate_swapped.log
+	! PNR_EXE=$(PNR_EXE) $(EQUIV_CMD) $(RUN_DIR)/equiv_gate_swapped $(RUN_DIR)/cases/gate_swapped.odb \
+	    $(SYNTH_DIR)/stages $(SLOW_LIB) $(KIT_LIB) -- $(SOURCE_FILES)
 
 early: place
 	signoff run -j $(NUM_CORES) signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/$(RUN)_early
