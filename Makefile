@@ -38,7 +38,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.mk flow/flow.sdc constraints/fu
 PLACE_INPUTS = flow/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/padding.tcl \
     flow/sram_pin_buffers.tcl flow/place_done.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_repair.tcl flow/clock_report.tcl flow/flow.sdc constraints/func.sdc
-GRT_INPUTS = flow/route.mk flow/global_route_done.tcl
+GRT_INPUTS = flow/route.mk flow/global_route_start.tcl flow/global_route_done.tcl flow/padding.tcl
 ROUTE_INPUTS = flow/route.mk flow/detail_route_done.tcl flow/fillcell_done.tcl
 GDS_INPUTS = flow/final.mk flow/final_done.tcl flow/stream_tech.tcl scripts/gds_pins.py
 

@@ -215,9 +215,14 @@ Power grid
 ----------
 
 The grid has met1 rails of 0.48 um along the rows, met4 straps of 1.6 um at a
-pitch of 27.14 um and met5 straps of 1.6 um at a pitch of 27.2 um. The met4
+pitch of 54.28 um and met5 straps of 1.6 um at a pitch of 27.2 um. The met4
 straps stand only where no macro or keep-out is, that is in the channels and
-strips. The met5 straps run across the whole block, the keep-out included, and
+strips. A met4 strap and the via stacks from the rails beneath it block about
+a third of the vertical tracks of the gcells it crosses (12 to 14 tracks left
+of 17 to 18), so the straps stand at twice the met5 pitch. At the pitch of
+27.14 um the gcells of the builder, store and claim clusters that lay on a
+strap were the ones that overflowed in global routing (run record Global-route
+overflow). The met5 straps run across the whole block, the keep-out included, and
 cross the met4 sides of each macro's vccd1 and vssd1 rings, where vias join
 them. The macros' vccd1 and vssd1 pins are on VDD and VSS. The supply pins are
 the met5 strap ends on the west and east edges: 72 for VDD and 73 for VSS on
@@ -277,14 +282,21 @@ against the flip-flops in the same sram_256x32 wrapper that capture the read
 data on the next rising edge, because that read path has half a cycle. After
 the tree the constraints are read again, so that the port budgets count from
 the built tree, and setup and hold are repaired at the slow and fast corners
-with a hold margin of 0.15 ns. scan_en reaches its 13,560 flip-flops through a
+with a hold margin of 0.15 ns and a setup margin of 1.3 ns, which keeps the
+slack that the layout at RTL freeze reached. scan_en reaches its 13,560 flip-flops through a
 buffer tree that repair builds, since the flow times it as a core_clk input.
 
 Routing and stream
 ------------------
 
 Signals route on met1 to met4, with the clock from met3 up. The power grid
-uses met4 and met5, and no signal uses met5. Antennas are repaired after
+uses met4 and met5, and no signal uses met5. Global routing keeps 20% of the
+tracks on met1 and met2 for pin access and vias, and 10% on met3 and met4,
+which hold no cell pins and where the grid's straps and vias are blockages of
+their own. After the repairs at global route, every net is routed again from
+scratch with up to 100 rounds against congestion, since the incremental routes
+of repair buffers run around the nets in place and leave single tracks over.
+Antennas are repaired after
 global routing with a margin of 30% below the allowed ratios, and the
 SRAM abstract gives each input pin a gate area of 0.06 um2, so nets into the
 macros are protected too. After detailed routing the rows are filled with
@@ -303,6 +315,7 @@ macros' rows, columns, gaps, orientations and top-edge grid, the supply pins
 and a connected grid, the nine chains traced from scan_in to scan_out with one
 clock each and every synchronizer's first stage followed by its next stage,
 every SRAM input pin's own driver within 20 um, and the routing layers that
-the flow sets. ``make check-floorplan-case`` runs
-the same check on a copy of the placed layout with u_store_1 moved into the
-keep-out, and passes only if the check fails there.
+the flow sets. It also holds the die and core to the figures frozen at RTL freeze.
+``make check-floorplan-case`` runs the same check on a copy of the placed
+layout with u_store_1 moved into the keep-out and on one with the die a site
+wider, and passes only if the check fails on both.

@@ -22,6 +22,12 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
+# timing repair
+# Repair at the floorplan, after the tree and at global route aims 1.3 ns above the slow
+# corner's setup check, which keeps the slack that the layout at RTL freeze reached (+1.36 ns
+# at sign-off) when the placement moves.
+export SETUP_SLACK_MARGIN = 1.3
+
 include flow/floorplan.mk
 include flow/place.mk
 include flow/cts.mk

@@ -1,3 +1,7 @@
+# Repairs since the first route were routed around the nets already in place, which leaves
+# single tracks over in gcells they crossed. All nets are routed again with the final cells.
+global_route -congestion_iterations 100 -allow_congestion -verbose
+
 # antennas, with a margin below the allowed ratios
 repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 check_antennas -report_file $::env(REPORTS_DIR)/5_1_grt_antennas.rpt

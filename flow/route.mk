@@ -1,5 +1,6 @@
 # global route
-export PRE_GLOBAL_ROUTE_TCL = flow/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route_start.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 # Repair aims 20% under the slew and capacitance limits, which leaves room for sign-off's
 # extraction at the slow corner, with larger RC than the router's estimate.
 export SLEW_MARGIN = 20
