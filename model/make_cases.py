@@ -40,6 +40,7 @@ OP_LATENCY = 0x0F
 OP_IDLE_WAIT = 0x10
 OP_COMMENT = 0x11
 OP_READ_CORE_RESET = 0x12
+OP_SOURCE = 0x13
 
 PIXEL = 16
 ROW_HEIGHT = 128 * PIXEL
@@ -243,6 +244,7 @@ class Script:
         self.registers = self.decoder.registers
         self.test_mode = False
         self.expects = 0
+        self.dots = 0
         self.in_flight = False
         self.dots_since_sync = 0
         self.open_frame = None
@@ -332,7 +334,8 @@ class Script:
     def open_stored(self):
         return any(isinstance(outcome, tuple) for outcome in self.open_frame[:self.open_sent])
 
-    def frame(self, samples, between=None, mid_sync=False, measure=None):
+    # timed=True names the source dot of every beat, so that the bench times each dot
+    def frame(self, samples, between=None, mid_sync=False, measure=None, timed=False):
         between = between or {}
         dots = [
             CameraDot(sample.x, sample.y, sample.intensity, index == len(samples) - 1)
@@ -348,8 +351,9 @@ class Script:
         if measure:
             first, last = measure(result.beats)
             self.op(OP_MEASURE, (self.expects + first) << 16 | (self.expects + last))
+        sources = beat_sources(result, self.dots) if timed else None
         if not mid_sync:
-            self.expect(result.beats)
+            self.expect(result.beats, sources)
 
         self.open_frame = result.outcomes
         self.mid_sync = mid_sync
@@ -358,6 +362,7 @@ class Script:
                 self.open_sent = index
                 between[index](self)
             self.op(OP_DOT, dot.last << 40 | pack_camera_dot(dot.x, dot.y, dot.intensity))
+            self.dots += 1
             self.in_flight = True
             self.dots_since_sync += 1
         self.open_frame = None
@@ -365,12 +370,14 @@ class Script:
             self.commit_state = "boundary"
 
         if mid_sync:
-            self.expect(result.beats)
+            self.expect(result.beats, sources)
         self.cycles += DOT_CYCLES * len(dots) + 40
         return result
 
-    def expect(self, beats):
-        for beat in beats:
+    def expect(self, beats, sources=None):
+        for index, beat in enumerate(beats):
+            if sources and sources[index] is not None:
+                self.op(OP_SOURCE, sources[index])
             self.op(OP_EXPECT, beat.last << 48 | beat.data)
         self.expects += len(beats)
 
@@ -502,6 +509,20 @@ class Script:
         return HEADER + "\n" + "".join("%016x\n" % word for word in self.words)
 
 
+# Each stored cell holds exactly one dot of the frame. A marker beat has no source.
+def beat_sources(result, first_dot):
+    cells = {outcome: first_dot + index for index, outcome in enumerate(result.outcomes)
+             if isinstance(outcome, tuple)}
+    sources = []
+    for beat in result.beats:
+        if beat.data >> 47:
+            sources.append(None)
+        else:
+            sources.append(cells[((beat.data >> 13) & 31, (beat.data >> 18) & 63)])
+    assert sorted(source for source in sources if source is not None) == sorted(cells.values())
+    return sources
+
+
 def rows_of(beats, rows):
     indices = [index for index, beat in enumerate(beats) if (beat.data >> 13) & 31 in rows and not beat.data >> 47]
     return indices[0], indices[-1]
@@ -526,7 +547,7 @@ def workload():
     script.traffic(100, 100)
     samples = scan_order(camera_view(projector, range(12), rng, smooth_disparity(70, 25, 700)))
     assert len(samples) == 12 * 32
-    script.frame(samples, measure=lambda beats: row_periods(beats, 2, 10))
+    script.frame(samples, measure=lambda beats: row_periods(beats, 2, 10), timed=True)
     script.sync()
     script.latency()
     script.read_counters()

@@ -26,6 +26,7 @@ module dot_id_decoder_tb;
   localparam logic [7:0] OP_IDLE_WAIT = 8'h10;
   localparam logic [7:0] OP_COMMENT = 8'h11;
   localparam logic [7:0] OP_READ_CORE_RESET = 8'h12;
+  localparam logic [7:0] OP_SOURCE = 8'h13;
 
   // waits and time-outs, in reg_clk cycles for the register port and core_clk cycles otherwise
   localparam int CFG_PHASE_TIMEOUT = 2000;
@@ -113,16 +114,26 @@ module dot_id_decoder_tb;
   int unsigned ready_percent;
 
   // dot driver
-  logic [40:0] dot_queue [$];
+  // each dot keeps its number in the script, which an expected beat may name as its source
+  typedef struct packed {
+    logic [31:0] number;
+    logic [40:0] beat;
+  } queued_dot_t;
+  queued_dot_t dot_queue [$];
+  int unsigned dot_count;
   bit driver_hold;
   logic offer_valid;
   logic [40:0] offer_beat;
+  logic [31:0] offer_number;
   logic in_ready_seen;
   longint unsigned dots_sent;
+  longint unsigned accept_cycle [int unsigned];
 
   // monitor and scoreboard
   typedef struct packed {
     logic [31:0] index;
+    logic sourced;
+    logic [31:0] source;
     logic last;
     logic [47:0] data;
   } expected_beat_t;
@@ -147,6 +158,11 @@ module dot_id_decoder_tb;
   bit measure_set;
   int unsigned measure_first;
   int unsigned measure_last;
+  bit source_pending;
+  logic [31:0] source_number;
+  int unsigned timed_dots;
+  longint unsigned latency_min;
+  longint unsigned latency_max;
 
   // register host
   bit enable_zero_known;
@@ -281,6 +297,23 @@ module dot_id_decoder_tb;
     finish_run();
   endtask
 
+  // dot latency, from the edge that takes a dot at dot_in to the edge that takes its beat at dot_out
+  task automatic time_dot(input expected_beat_t expected, input longint unsigned out_cycle);
+    longint unsigned cycles;
+    if (!accept_cycle.exists(expected.source)) begin
+      fail($sformatf("beat %0d left before its dot %0d was taken", expected.index, expected.source));
+      return;
+    end
+    cycles = out_cycle - accept_cycle[expected.source];
+    if (timed_dots == 0 || cycles < latency_min) begin
+      latency_min = cycles;
+    end
+    if (timed_dots == 0 || cycles > latency_max) begin
+      latency_max = cycles;
+    end
+    timed_dots++;
+  endtask
+
   // core side, once a cycle at the falling edge of core_clk
   task automatic core_step();
     logic in_reset;
@@ -297,6 +330,7 @@ module dot_id_decoder_tb;
     // input beat taken at the edge just passed
     if (offer_valid && in_ready_seen) begin
       offer_valid = 1'b0;
+      accept_cycle[offer_number] = core_cycle;
       dots_sent++;
       last_progress = core_cycle;
     end
@@ -329,6 +363,9 @@ module dot_id_decoder_tb;
       if (taken.last !== expected.last || taken.data !== expected.data) begin
         fail($sformatf("beat %0d is %s, expected %s", expected.index, beat_text(taken.last, taken.data),
                        beat_text(expected.last, expected.data)));
+      end
+      if (expected.sourced) begin
+        time_dot(expected, taken.cycle);
       end
     end
 
@@ -363,7 +400,7 @@ module dot_id_decoder_tb;
 
     // drive for the next edge
     if (!offer_valid && !in_reset && !driver_hold && dot_queue.size() > 0 && chance(valid_percent)) begin
-      offer_beat = dot_queue.pop_front();
+      {offer_number, offer_beat} = dot_queue.pop_front();
       offer_valid = 1'b1;
     end
     dot_in_valid = offer_valid;
@@ -780,6 +817,15 @@ module dot_id_decoder_tb;
     end
   endtask
 
+  task automatic print_dot_latency();
+    if (timed_dots == 0) begin
+      return;
+    end
+    $display("%0d dots timed from dot_in to dot_out", timed_dots);
+    $display("FIGURE dot_latency_min %0d", latency_min);
+    $display("FIGURE dot_latency_max %0d", latency_max);
+  endtask
+
   task automatic latency();
     logic [31:0] value;
     cfg_read(dot_id_pkg::ADDR_SCORE_LATENCY, value);
@@ -812,6 +858,7 @@ module dot_id_decoder_tb;
       OP_END: begin
         drain();
         print_measure();
+        print_dot_latency();
         $display("%0d dots sent, %0d beats taken, %0d core cycles", dots_sent, beats_taken, core_cycle);
         finish_run();
       end
@@ -826,14 +873,22 @@ module dot_id_decoder_tb;
         end
       end
       OP_DOT: begin
-        dot_queue.push_back(op[40:0]);
+        dot_queue.push_back({dot_count, op[40:0]});
+        dot_count++;
+      end
+      OP_SOURCE: begin
+        source_pending = 1'b1;
+        source_number = op[31:0];
       end
       OP_EXPECT: begin
         expected.index = expect_count;
+        expected.sourced = source_pending;
+        expected.source = source_number;
         expected.last = op[48];
         expected.data = op[47:0];
         expect_queue.push_back(expected);
         expect_count++;
+        source_pending = 1'b0;
       end
       OP_SYNC: begin
         sync(longint'(op[31:0]));
@@ -947,6 +1002,8 @@ module dot_id_decoder_tb;
     driver_hold = 1'b0;
     offer_valid = 1'b0;
     offer_beat = '0;
+    offer_number = '0;
+    dot_count = 0;
     in_ready_seen = 1'b0;
     out_valid_seen = 1'b0;
     out_ready_driven = 1'b1;
@@ -960,6 +1017,11 @@ module dot_id_decoder_tb;
     measure_set = 1'b0;
     measure_first = 0;
     measure_last = 0;
+    source_pending = 1'b0;
+    source_number = '0;
+    timed_dots = 0;
+    latency_min = 0;
+    latency_max = 0;
     enable_zero_known = 1'b0;
     enable_either = 1'b0;
     ready_since_reset = 1'b0;
