@@ -257,8 +257,11 @@ check-latency: $(LAYOUT_NETLIST)
 	$(CHECK_ENV) scripts/check_latency.sh synthesized $(SYNTH_NETLIST) $(CHECKS)/latency_synth || status=1; \
 	$(CHECK_ENV) scripts/check_latency.sh $(NETLIST_STAGE) $(LAYOUT_NETLIST) $(CHECKS)/latency_$(NETLIST_STAGE) || status=1; \
 	[ $$status -eq 0 ] || exit 1; \
-	test "$$(cat $(CHECKS)/latency_synth/score_latency)" = "$$(cat $(CHECKS)/latency_$(NETLIST_STAGE)/score_latency)" \
-	    || { echo "FAIL: the synthesized and $(NETLIST_STAGE) netlists differ in score_latency"; exit 1; }
+	for figure in score_latency dot_latency_min dot_latency_max; do \
+	    test "$$(cat $(CHECKS)/latency_synth/$$figure)" = "$$(cat $(CHECKS)/latency_$(NETLIST_STAGE)/$$figure)" \
+	        || { echo "FAIL: the synthesized and $(NETLIST_STAGE) netlists differ in $$figure"; status=1; }; \
+	done; \
+	exit $$status
 
 # the checks must fail on a chain with one link cut and on dot_out_valid without its reset
 check-scan-case: $(LAYOUT_NETLIST)
