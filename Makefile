@@ -295,3 +295,16 @@ check-cases:
 
 model-test:
 	python3 -m unittest discover -s model
+
+# survivor 109 of the mutant check, proved on a copy of the RTL (outside CI)
+.PHONY: prove-lookup-clear prove-lookup-clear-case
+prove-lookup-clear:
+	formal/prove_lookup_clear.sh $(BUILD)/formal/lookup_clear
+
+# the proof must not pass when the store takes the next frame before the last one has retired
+prove-lookup-clear-case:
+	mkdir -p $(BUILD)/formal
+	! formal/prove_lookup_clear.sh $(BUILD)/formal/lookup_clear_case store_takes_early \
+	    > $(BUILD)/formal/lookup_clear_case.txt
+	grep "failed assertion" $(BUILD)/formal/lookup_clear_case.txt
+	grep "^FAIL: the proof on store_takes_early" $(BUILD)/formal/lookup_clear_case.txt
