@@ -45,9 +45,53 @@ the falling edge that the second assertion gives them.
 
 Script operations are one 64-bit word each: register write and read (also
 with a reset of either domain in mid-access, and a read held through a core
-reset), input dot, expected beat,
+reset), input dot, expected beat, the source dot of the next expected beat,
 synchronization, reset of either domain, test mode, reset bypass, traffic
 shaping, the throughput measurement window and the latency read.
+
+Dot latency
+-----------
+
+The workload script names, before each expected beat, the input dot that the
+model stored in that beat's cell. Dots are numbered in script order from 0.
+The testbench records the core_clk edge at which each dot is taken at dot_in
+(dot_in_valid and dot_in_ready high) and the edge at which its beat is taken
+at dot_out (dot_out_valid and dot_out_ready high). The difference, in core_clk
+cycles, is the dot's latency, and the run prints the least and the greatest as
+FIGURE dot_latency_min and FIGURE dot_latency_max.
+
+Every dot that leaves at dot_out is timed, whether it is labelled or leaves
+with label 0. A dot dropped out of range, late or for a full row never leaves
+and is not counted, and a frame's marker beat has no source dot. Latency
+includes the wait in egress, where the last dot of a row is held until the
+next dot is read. In the workload every one of the 384 dots is stored, so all
+384 are timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - dot_latency_min
+     - dot_latency_max
+     - score_latency
+   * - RTL
+     - 345
+     - 1217
+     - 9
+   * - Synthesized netlist, run base
+     - 345
+     - 1217
+     - 9
+   * - Routed netlist, run base
+     - 345
+     - 1217
+     - 9
+
+Row 0 gives the least. Latency grows by about 100 cycles a row up to row 7,
+because the store takes the first eight rows as fast as they come while
+scoring passes a row about every 128 cycles. Later rows wait at dot_in until
+the store's band moves on, and stay between 985 and 1217 cycles, the greatest
+in row 11.
 
 Runs
 ----
@@ -61,8 +105,10 @@ Runs
    * - ``test=workload``
      - Rows 0 to 11 of a full projector band, identity transform, one frame
        of 384 dots in scan order with no gaps. The throughput is measured over
-       rows 2 to 9 (FIGURE score_cycles_per_dot), then the latency is read
-       (FIGURE score_latency). This run gives the activity for power.
+       rows 2 to 9 (FIGURE score_cycles_per_dot), every dot is timed from
+       dot_in to dot_out (FIGURE dot_latency_min and dot_latency_max), then
+       the latency is read (FIGURE score_latency). This run gives the
+       activity for power.
    * - ``test=stalls +seed=1``
      - Rows 4 to 8 with a rotated transform under random gaps on both streams
        (70% valid, 60% then 30% ready): the interleaved frames of
@@ -119,7 +165,33 @@ Own checks
 
 The sign-off command does not trace scan chains or simulate four-state reset,
 so the project has its own scripts for these; they are listed with their
-results in the run records.
+results in the run records. ``make check-latency`` runs the workload on the
+synthesized and layout netlists, fails when a run lacks any of the three
+latency figures, and requires both netlists to give the same figures.
+
+Proof of a surviving mutant
+---------------------------
+
+Survivor 109 of the mutant check lets pass 2 issue in the cycle after row 31
+of a frame, which is kept free for the clear of the claim bitmap. ``make
+prove-lookup-clear`` (outside CI) copies the store, builder, scoring issue,
+candidate merge, relaxation and egress into ``build/formal``, with the
+mutation in, each clock gate turned into a load enable and the RTL's own
+assertions removed. A top of the proof connects them as in the decoder and
+leaves everything else free in every cycle: the binned dots, the read data of
+the macros, the scoring lanes, the claim bitmap, the registers, dot_out_ready
+and the core reset. The trace starts in reset and scan_en is held low, as in
+functional mode.
+
+The property is that pass 2 never issues while lookup_clear is high. It is
+proved by k-induction at depth 2, together with 56 assertions that count rows
+from the start of the store's frame at each unit boundary and tie the counts
+to the units' registers. The proof closes in about 5 s, so the mutant changes
+nothing at the ports for any input sequence in functional mode.
+
+``make prove-lookup-clear-case`` runs the same proof on a copy in which the
+store takes the next frame without waiting for the last one to retire, and
+expects it to fail.
 
 Known weaknesses
 ----------------
@@ -136,3 +208,11 @@ Known weaknesses
   after the release, and a slower repeat of the read would fall after it.
 * cfg_rdata is not checked while cfg_ack is low, where the interface leaves it
   undefined.
+* The dot latency figures rest on the model's placement of each dot in a
+  cell. A design that placed two dots of the workload in each other's cells
+  would fail on the beats first, so the figures are only read on a passing
+  run.
+* The proof of survivor 109 names registers of the RTL, so a change to the
+  units it covers needs its invariants reviewed. A renamed register stops the
+  proof with an error rather than letting it pass. It covers functional mode
+  only, with scan_en low.

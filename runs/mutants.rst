@@ -117,7 +117,7 @@ cycles catch the mutant.
      - caught, test=core_reset
    * - 110 (control), now 109
      - relaxation.sv:465, ~lookup_clear stuck at 1 in issue
-     - none, see below
+     - none, proved to change nothing (make prove-lookup-clear)
      - survived
 
 .. list-table:: Sign-off figures
@@ -204,7 +204,64 @@ frame until all 32 rows of the frame have retired (dot_store.sv:139). Row 31
 retires only after its write-back, which follows its own pass 2. A monitor
 added to a copy of the testbench saw 88 such cycles over the ten runs, none with
 a ready row. The next row became ready at least 31 cycles after the clear.
-This was not proved formally.
+The proof below shows that no input sequence makes a row ready there.
+
+Proof of survivor 109
+---------------------
+
+A stimulus was sought first. For a row to be ready in that cycle, a row must
+close in relaxation after row 31 and before row 31 is issued. The builder
+emits rows in order and starts row 0 only when rows 0 and 1 of the next frame
+are loaded. It gets no grant for them while the store's retired count is above
+zero, and the count is cleared only when the store takes the next frame, after
+all 32 rows have retired. A core reset clears every unit at once, and frame
+markers, empty frames and an empty row 31 are rows like any other in this
+order. Back-to-back frames, stalls on dot_out_ready and the store's band of
+eight rows only delay the retirement that the next frame waits for. No
+stimulus was found.
+
+``make prove-lookup-clear`` builds a copy of the store, builder, scoring
+issue, candidate merge, relaxation and egress with the mutation in, and proves
+by k-induction at depth 2 that pass 2 never issues while lookup_clear is high.
+Everything outside these units is free in every cycle, the trace starts in
+reset, and scan_en is held low. The property needs 56 further assertions, which
+count rows from the start of the store's frame where the builder is granted a
+row, where scoring accepts its closing beat, where relaxation takes it and
+where pass 2 issues it, and tie these counts to the registers of each unit.
+The property alone is not inductive, and without the two assertions that keep
+the retired count below the relaxed count (retired_below, egress_open) the
+induction fails at restart_alone. The verification document describes the
+proof under Proof of a surviving mutant.
+
+::
+
+    formal/prove_lookup_clear.sh build/formal/lookup_clear
+    [work] summary: engine_0 (smtbmc yices) returned pass for basecase
+    [work] summary: engine_0 (smtbmc yices) returned pass for induction
+    [work] summary: engine_0 did not produce any traces
+    ok: the proof passed in 5 s
+
+The same proof on the unmutated RTL passes as well. As the mutation changes
+only issue, and the proof shows that the mutated term is 1 whenever it could
+matter, the mutant and the design take the same states and give the same
+outputs for every input sequence with scan_en low.
+
+``make prove-lookup-clear-case`` takes out the store's wait for the last frame
+to retire (``!(frame_ended && retired_count != 6'd32)`` in binned_ready) and
+expects the proof to fail:
+
+::
+
+    [work] engine_0.induction: ##   0:00:00  Assert failed in lookup_clear_top: restart_alone
+    [work] summary:   failed assertion lookup_clear_top.restart_alone at lookup_clear_top.sv:376.7-376.81
+    [work] summary: engine_0 (smtbmc yices) returned FAIL for induction
+    [work] summary: engine_0 (smtbmc yices) returned pass for basecase
+    FAIL: the proof on store_takes_early ended UNKNOWN after 4 s
+
+The failure is in the induction step, so it shows that the proof rests on this
+condition, not a trace from reset that reaches the cycle. A bounded search for
+such a trace on that copy reached 38 cycles in five minutes, short of the
+hundred or more that a frame of 32 rows needs, and was stopped.
 
 Findings
 --------

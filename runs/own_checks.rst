@@ -147,7 +147,9 @@ Latency
 
 The workload run of the testbench (``+test=workload``, core_clk at 12.5 ns)
 runs on each netlist of the run. It must end with BENCH PASS and print exactly
-one score_latency figure, and the two netlists must agree.
+one score_latency figure, and the two netlists must agree. Since the testbench
+times every dot from dot_in to dot_out, the check also reads dot_latency_min
+and dot_latency_max, fails when either is missing, and compares them too.
 
 .. list-table::
    :header-rows: 1
@@ -189,6 +191,16 @@ expect the four-lane results. The first beat already differs:
 Started from zeros instead of X, the same netlist gives label 0 for most dots,
 so the failure is not an X effect. The figure for the README is 9 cycles, from
 run checks.
+
+With the dot latency added, the check was run on the routed netlist of run
+base (``make check-latency CHECK_DEF=.../6_final.def NETLIST_STAGE=routed
+CHECKS=build/checks/base_final NUM_CORES=8``). Both netlists give the RTL's
+figures:
+
+::
+
+    ok: workload on the synthesized netlist, BENCH PASS in 2 s, FIGURE score_latency 9, dot_latency_min 345, dot_latency_max 1217
+    ok: workload on the routed netlist, BENCH PASS in 3 s, FIGURE score_latency 9, dot_latency_min 345, dot_latency_max 1217
 
 Bad inputs
 ----------

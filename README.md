@@ -32,6 +32,7 @@ timing view are estimates.
 | Setup and hold uncertainty | 375 ps and 50 ps | in the constraints, checked by sign-off sdc | constraints/func.sdc |
 | Throughput | one dot every 16/lanes cycles | 4 lanes, 4.000 cycles per dot, so 16.0 | bench test=workload |
 | Scoring latency | top two within 9 cycles | 9 cycles on RTL, synthesized and routed netlists | bench test=workload, make check-latency |
+| Dot latency, dot_in to dot_out | | 345 to 1217 cycles over the workload's 384 dots, on RTL, synthesized and routed netlists | bench test=workload, make check-latency |
 | Macros | ten 256x32, none of the withdrawn shape | ten, checked in CI | make check-withdrawn |
 | Cells | about 38,000 (estimate) | 40,753 at synthesis | sign-off size |
 | Outline | about 1.6:1 from 46% utilization | 3,190.10 by 1,993.76 um, 46.0% at the floorplan (42.0% of the whole core after routing) | make check-floorplan, sign-off placement |
@@ -54,7 +55,9 @@ the power grid, scan insertion and stitching, the clock tree, routing, GDS,
 the whole sign-off, the own checks (scan shift through every chain, four-state
 reset, latency on the netlists), and the hand-off views of `make handoff`.
 
-Open: two mutant survivors, each with its reason in runs/mutants.rst; the
+Open: two mutant survivors, each shown by a proof to change nothing at the
+ports in functional mode (runs/mutants.rst), that of survivor 109 kept as
+`make prove-lookup-clear`; the
 listed weaknesses of the testbench (doc/verification.rst, Known weaknesses);
 global-route overflow of 53 tracks spread over the die (detailed routing is
 clean); the hand-off views have not been read back into a top; the sign-off
@@ -68,11 +71,13 @@ equivalence of RTL and netlist rests on random simulation for 249 of its
     make cases         # regenerate the bench scripts from the reference model
     make signoff       # every stage to GDS, the whole sign-off run and the own checks (outside CI)
     make handoff       # GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/handoff
+    make prove-lookup-clear   # proof that mutant survivor 109 changes nothing (outside CI)
 
 The test command is `make ci`. `build/` may be a link to a cache folder.
 
 Needed tools: the sign-off command `signoff`, OpenROAD-flow-scripts and
-OpenROAD, Verilator, Python 3, Tcl with tcllib, and the synthesis, layout,
+OpenROAD, Verilator, Python 3, Tcl with tcllib, Yosys with the slang plugin
+and SymbiYosys with Yices for the proof, and the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
 which also says which tool runs each step.
 
