@@ -23,6 +23,23 @@ shown below to change nothing at the ports.
             note: survivor 25 (all): bit 15 of 'not' stuck at 0, in the logic of u_store.slot_column (Yosys's $not, pin Y, bit 15 of 24)
             note: survivor 109 (control): rtl/relaxation.sv:465: '~lookup_clear' stuck at 1, in the logic of u_relaxation.issue
 
+The fourth pass is the function part of the sign-off run on the testbench
+that times every dot of the workload (run bench_final, ``--only
+lock,design,bench,coverage,mutants``). It catches the same mutants and leaves
+survivors 25 and 109. Its lock check fails because the project's limits file differs from the
+locked one, which adds a goal on die area that no check of this run reads:
+
+::
+
+    FAIL  lock         1 of 2 items passed, 0 s
+            fail files: 1 of 1 locked files are missing or changed: signoff/dot_id_decoder.limits.toml
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        14 of 14 items passed, 24 s
+    PASS  coverage     3 of 3 items passed, 25 s
+    PASS  mutants      2 of 2 items passed, 213 s
+    figures: bench_score_latency=9 bench_score_lanes=4 bench_score_cycles_per_dot=4 bench_dot_latency_min=345 bench_dot_latency_max=1217
+    SIGNOFF FAIL dot_id_decoder (not signed off): 4 passed; failed: lock; not run: gatesim, ...
+
 The first pass read the RTL before commit 8c52659 and the second after it. That
 commit only guards assertions on a known reset level, and the mutant check
 strips assertions, so both passes drew the same mutants. Only the line numbers
@@ -127,20 +144,25 @@ cycles catch the mutant.
      - First pass
      - Second pass
      - Third pass
+     - Fourth pass
    * - Mutants caught, all
      - 25 of 30 (83.3%)
      - 28 of 30 (93.3%)
      - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
    * - Mutants caught, control
      - 17 of 20 (85%)
+     - 19 of 20 (95%)
      - 19 of 20 (95%)
      - 19 of 20 (95%)
    * - Lines covered
      - 1,203 of 1,207 (99.67%)
      - 1,205 of 1,207 (99.83%)
      - 1,205 of 1,207 (99.83%)
+     - 1,205 of 1,207 (99.83%)
    * - Branches covered
      - 459 of 463 (99.14%)
+     - 461 of 463 (99.57%)
      - 461 of 463 (99.57%)
      - 461 of 463 (99.57%)
 

@@ -1,4 +1,6 @@
 name,figure,value
+dot_id_decoder,bench_dot_latency_max,1217
+dot_id_decoder,bench_dot_latency_min,345
 dot_id_decoder,bench_score_cycles_per_dot,4
 dot_id_decoder,bench_score_lanes,4
 dot_id_decoder,bench_score_latency,9
