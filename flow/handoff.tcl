@@ -15,4 +15,5 @@ set corner [lindex $::env(CORNERS) 0]
 write_timing_model -corner $corner $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$::env(HANDOFF_ABSTRACT)} {
     write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_DIR)/$::env(DESIGN_NAME).lef
+    source $::env(FLOW_SCRIPTS)/abstract_keepout.tcl
 }
