@@ -62,11 +62,48 @@ are given in the hand-off record of the run that built the views.
 Physical
 --------
 
-The south-east corner of the outline, the east half of its south quarter, is
-kept free of cells, macros and routing on met1 to met4 for the chip's fuse
-bank. met5 power straps cross it. Signals use met1 to met4; the block's power
-grid uses met4 and met5, and its supply pins are the met5 strap ends on the
-west and east edges. The static IR-drop limit of the specification (3% per
-rail) is shared between the block and the chip grid above it, since the drops
-add: the block's own share is measured with its supply pins held at the
-nominal voltage, and the chip grid must keep its own drop to what is left.
+Signals use met1 to met4. The block's power grid uses met4 and met5, and its
+supply pins are the met5 strap ends on the west and east edges. The static
+IR-drop limit of the specification (3% per rail) is shared between the block and
+the chip grid above it, since the drops add: the block's own share is measured
+with its supply pins held at the nominal voltage, and the chip grid must keep
+its own drop to what is left.
+
+Footprint
+---------
+
+The outline is a rectangle of 3,190.10 by 1,993.76 um with its origin at the
+south-west corner. Its south-east corner, the east half of the south quarter,
+is kept out for the chip's fuse bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Keep-out corner
+     - x (um)
+     - y (um)
+   * - South-west
+     - 1,595.28
+     - 0.00
+   * - North-east
+     - 3,190.10
+     - 497.76
+
+Inside the keep-out the block has no cells and no pins or wires on li1 and
+met1 to met4. The abstract LEF blocks these layers, the vias between them
+and pwell over the outline less the keep-out, as two rectangles for each
+layer. The chip
+may place its fuse bank there and route it on li1 and met1 to met4. met5 is
+blocked over the whole outline, because the block's power straps and their
+east supply pins cross the keep-out. nwell is blocked over the whole outline
+too, because the wells of the cells along the keep-out's west edge reach
+0.19 um into it, and the fuse bank's wells must keep their spacing from them.
+
+The kit's technology LEF has no overlap layer, so a placer sees the block as
+the whole rectangle. The fuse bank is placed by hand as a fixed instance
+inside the keep-out, and its overlap with the block's rectangle is expected
+there.
+
+Note that the GDS of the signed-off layout still holds the block's density
+fill inside the keep-out on met1 to met5, which must be taken out before the
+fuse bank is routed (Dot-ID decoder README, Closed and open).

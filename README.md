@@ -54,12 +54,15 @@ the power grid, scan insertion and stitching, the clock tree, routing, GDS,
 the whole sign-off, the own checks (scan shift through every chain, four-state
 reset, latency on the netlists), and the hand-off views of `make handoff`.
 
-Open: two mutant survivors, each with its reason in runs/mutants.rst; the
-listed weaknesses of the testbench (doc/verification.rst, Known weaknesses);
+Open: two mutant survivors, each with its reason in runs/mutants.rst; the listed
+weaknesses of the testbench (doc/verification.rst, Known weaknesses);
 global-route overflow of 53 tracks spread over the die (detailed routing is
-clean); the hand-off views have not been read back into a top; the sign-off
-equivalence of RTL and netlist rests on random simulation for 249 of its
-41,334 compare points, where the proof did not close.
+clean); the density fill of met1 to met5, which covers about three quarters of
+the fuse-bank keep-out on each of met1 to met4 and must leave it before the chip
+routes the fuse bank (Dot-ID decoder integration notes, Footprint); the hand-off
+views have not been read back into a top; the sign-off equivalence of RTL and
+netlist rests on random simulation for 249 of its 41,334 compare points, where
+the proof did not close.
 
 ## Use
 
