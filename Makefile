@@ -23,6 +23,7 @@ RTL_FILES ?= $(shell tclsh scripts/rtl_files.tcl)
 SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
 CELL_LIBS = $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIB = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 CELL_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 KIT_LIB = $(KIT_DIR)/$(SRAM)_TT_1p8V_25C.lib
@@ -185,17 +186,29 @@ signoff: gds
 	    NETLIST_STAGE=routed CHECKS=$(BUILD)/checks/$(RUN)_final || status=1; \
 	exit $$status
 
-# views for a top: stream, abstract, Liberty of each corner in a session of its own,
-# netlist, parasitics and constraints
+# views for a top: stream, abstract, Liberty of each corner, netlist, parasitics and the
+# constraints of each mode, with each corner in a session of its own
 HANDOFF = $(BUILD)/handoff
-HANDOFF_SDC = $(HANDOFF)/$(DESIGN).sdc
+HANDOFF_WORK = $(RUN_DIR)/objects/handoff
+SLOW_CORNER = $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(SLOW_LIB)))
+FAST_CORNER = $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(FAST_LIB)))
+
+# handoff_sdc MODE CORNER LIBRARY_CORNER DELAY: the mean clock insertion delays of MODE at
+# CORNER, which give the -DELAY port delays of its plain SDC
+handoff_sdc = $(ORFS) run RUN_SCRIPT=flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=6_handoff_sdc_$(1)_$(2) \
+    CORNERS=$(2) HANDOFF_CORNER_NAME=$(3) HANDOFF_DELAY=$(4) HANDOFF_MODE=$(1) \
+    HANDOFF_MODE_SDC=constraints/$(1).sdc HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) HANDOFF_DIR=$(abspath $(HANDOFF))
+
 handoff: gds
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	grep -v "^set_driving_cell" constraints/func.sdc > $(HANDOFF_SDC)
+	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(call handoff_sdc,func,slow,$(SLOW_CORNER),max)
+	$(call handoff_sdc,func,fast,$(FAST_CORNER),min)
+	$(call handoff_sdc,shift,slow,$(SLOW_CORNER),max)
+	$(call handoff_sdc,shift,fast,$(FAST_CORNER),min)
 	$(ORFS) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=6_handoff_slow CORNERS=slow \
-	    HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SDC=$(abspath $(HANDOFF_SDC)) HANDOFF_ABSTRACT=1
+	    HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SDC=$(abspath $(HANDOFF)/$(DESIGN)_func.sdc) HANDOFF_ABSTRACT=1
 	$(ORFS) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=6_handoff_fast CORNERS=fast \
-	    HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SDC=$(abspath $(HANDOFF_SDC)) HANDOFF_ABSTRACT=0
+	    HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SDC=$(abspath $(HANDOFF)/$(DESIGN)_func.sdc) HANDOFF_ABSTRACT=0
 	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
 	ls -l $(HANDOFF)
 
