@@ -1,10 +1,28 @@
 Dot-ID decoder integration notes
 ================================
 
-The decoder is delivered as a hard block, ``dot_id_decoder``, with its GDS, an
-abstract LEF, Liberty timing views for the slow and fast corners, the final
-netlist, parasitics and the constraints by mode. ``make handoff`` builds these
-views from a clean checkout.
+The decoder is delivered as a hard block, ``dot_id_decoder``. ``make views``
+writes its abstract, Liberty timing views and constraints from the routed
+layout, and ``make handoff`` adds the stream, the netlist and the parasitics,
+all in build/handoff. The abstract and the Liberty views are also committed in
+handoff/, and every sign-off checks that they equal the views just built.
+``make handoff-update`` copies new views there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - dot_id_decoder.lef
+     - abstract, committed
+   * - dot_id_decoder_ss_100C_1v60.lib, dot_id_decoder_ff_n40C_1v95.lib
+     - timing views of the slow and fast corners, each written with only its
+       corner loaded, committed
+   * - dot_id_decoder_func.sdc, dot_id_decoder_shift.sdc
+     - constraints of each mode in plain SDC, port delays against the clock
+       ports
+   * - 6_final.gds, 6_final.v, 6_final.spef
+     - stream, netlist and parasitics of the routed layout
 
 Boot sequence
 -------------

@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 set corner [lindex $::env(CORNERS) 0]
-write_timing_model -corner $corner $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -corner $corner $::env(HANDOFF_LIB)
 if {$::env(HANDOFF_ABSTRACT)} {
     write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_DIR)/$::env(DESIGN_NAME).lef
     source $::env(FLOW_SCRIPTS)/abstract_keepout.tcl

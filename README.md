@@ -69,8 +69,10 @@ the proof did not close.
     make ci            # what CI runs: functional sign-off checks, the flow through placement, equivalence, early sign-off, floorplan checks
     make place         # synthesis, floorplan, placement in build/flow/base
     make cases         # regenerate the bench scripts from the reference model
-    make signoff       # every stage to GDS, the whole sign-off run and the own checks (outside CI)
-    make handoff       # GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/handoff
+    make signoff       # every stage to GDS, the views, the whole sign-off run and the own checks (outside CI)
+    make views         # abstract LEF, Liberty per corner and plain SDC per mode in build/handoff
+    make handoff       # the views with GDS, netlist and SPEF in build/handoff
+    make handoff-update  # copy the built LEF and Liberty into handoff/, where they are committed
 
 The test command is `make ci`. `build/` may be a link to a cache folder.
 
