@@ -44,6 +44,19 @@ modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
+# hand-off views: the committed copies against the ones that make views has just built
+[[rebuilt]]
+committed = "handoff/dot_id_decoder.lef"
+built = "build/handoff/dot_id_decoder.lef"
+
+[[rebuilt]]
+committed = "handoff/dot_id_decoder_ss_100C_1v60.lib"
+built = "build/handoff/dot_id_decoder_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "handoff/dot_id_decoder_ff_n40C_1v95.lib"
+built = "build/handoff/dot_id_decoder_ff_n40C_1v95.lib"
+
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
