@@ -21,6 +21,33 @@ proc via_layers {via} {
     lsort -unique [lmap cut [$via getBoxes] { [$cut getTechLayer] getName }]
 }
 
+# the shapes of a signal wire as {layers x1 y1 x2 y2}, by getShapes where the database
+# has it and by its shape iterator where not
+proc wire_shapes {wire} {
+    set shapes {}
+    if {[info commands ::odb::dbWireShapeItr] eq ""} {
+        set found [$wire getShapes]
+    } else {
+        set found {}
+        set iterator [odb::dbWireShapeItr]
+        $iterator begin $wire
+        while {[$iterator next [set shape [odb::dbShape]]]} {
+            lappend found $shape
+        }
+    }
+    foreach shape $found {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            set names [via_layers $via]
+        } else {
+            set names [list [[$shape getTechLayer] getName]]
+        }
+        lappend shapes [list $names [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+    return $shapes
+}
+
 # layers that must be free: li1 up to the top signal layer, with the vias between them
 set free {}
 foreach layer [$tech getLayers] {
@@ -44,20 +71,13 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
+    # a database whose wire box is no rectangle has every shape looked at
     set box [$wire getBBox]
-    if {$box eq "" || $box eq "NULL"} continue
-    if {![in_keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-        if {![in_keepout [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} continue
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} { set via [$shape getVia] }
-            foreach name [via_layers $via] { dict incr drawn $name }
-        } else {
-            dict incr drawn [[$shape getTechLayer] getName]
+    if {![catch {in_keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]} reaches] && !$reaches} continue
+    foreach shape [wire_shapes $wire] {
+        lassign $shape names x1 y1 x2 y2
+        if {[in_keepout $x1 $y1 $x2 $y2]} {
+            foreach name $names { dict incr drawn $name }
         }
     }
 }
