@@ -60,17 +60,22 @@ ports in functional mode (runs/mutants.rst), that of survivor 109 kept as
 `make prove-lookup-clear`; the
 listed weaknesses of the testbench (doc/verification.rst, Known weaknesses);
 global-route overflow of 53 tracks spread over the die (detailed routing is
-clean); the hand-off views have not been read back into a top; the sign-off
-equivalence of RTL and netlist rests on random simulation for 249 of its
-41,334 compare points, where the proof did not close.
+clean); the density fill of met1 to met5, which covers about three quarters of
+the fuse-bank keep-out on each of met1 to met4 and must leave it before the chip
+routes the fuse bank (Dot-ID decoder integration notes, Footprint); the hand-off
+views have not been read back into a top; the sign-off equivalence of RTL and
+netlist rests on random simulation for 249 of its 41,334 compare points, where
+the proof did not close.
 
 ## Use
 
     make ci            # what CI runs: functional sign-off checks, the flow through placement, equivalence, early sign-off, floorplan checks
     make place         # synthesis, floorplan, placement in build/flow/base
     make cases         # regenerate the bench scripts from the reference model
-    make signoff       # every stage to GDS, the whole sign-off run and the own checks (outside CI)
-    make handoff       # GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/handoff
+    make signoff       # every stage to GDS, the views, the whole sign-off run and the own checks (outside CI)
+    make views         # abstract LEF, Liberty per corner and plain SDC per mode in build/handoff
+    make handoff       # the views with GDS, netlist and SPEF in build/handoff
+    make handoff-update  # copy the built LEF and Liberty into handoff/, where they are committed
     make prove-lookup-clear   # proof that mutant survivor 109 changes nothing (outside CI)
 
 The test command is `make ci`. `build/` may be a link to a cache folder.
