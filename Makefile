@@ -44,7 +44,7 @@ GDS_INPUTS = flow/final.mk flow/final_done.tcl flow/stream_tech.tcl scripts/gds_
 
 .PHONY: kit synth synth-count do-synth do-synth-count floorplan do-floorplan place do-place \
     congestion mode-timing cts grt route gds do-gds picture routed-picture check-floorplan check-floorplan-case check-flow check-withdrawn \
-    equiv early function ci-flow tools ci clean-run signoff handoff
+    equiv early function ci-flow tools ci clean-run signoff handoff check-handoff
 
 # stages
 kit:
@@ -198,6 +198,22 @@ handoff: gds
 	    HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SDC=$(abspath $(HANDOFF_SDC)) HANDOFF_ABSTRACT=0
 	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
 	ls -l $(HANDOFF)
+
+# the views of build/handoff read back into a top, against the routed layout and its sign-off
+# They never start the flow, so missing views, layout or sign-off output fail.
+HANDOFF_CHECKS = $(BUILD)/checks/handoff
+HANDOFF_CHECK = TECH_LEF=$(TECH_LEF) LAYOUT_LEFS="$(LAYOUT_LEFS)" HANDOFF_DEF=$(FINAL_DEF) \
+    SIGNOFF_DIR=$(BUILD)/signoff/$(RUN) CELL_LIBS=$(CELL_LIBS) BLOCK_SDC=constraints/func.sdc \
+    openroad -no_init -exit scripts/check_handoff.tcl
+HANDOFF_LINES = "^ok\\|^FAIL\\|^check_handoff\\|^Error\\|^\\[ERROR"
+
+check-handoff:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@status=0; \
+	HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(HANDOFF_CHECKS) $(HANDOFF_CHECK) > $(HANDOFF_CHECKS)/check_handoff.txt 2>&1 \
+	    || status=1; \
+	grep $(HANDOFF_LINES) $(HANDOFF_CHECKS)/check_handoff.txt; \
+	exit $$status
 
 equiv: place
 	PNR_EXE=$(PNR_EXE) $(EQUIV_CMD) $(RUN_DIR)/equiv $(RESULTS)/3_place.odb $(SYNTH_DIR)/stages \
