@@ -44,7 +44,7 @@ GDS_INPUTS = flow/final.mk flow/final_done.tcl flow/stream_tech.tcl scripts/gds_
 
 .PHONY: kit synth synth-count do-synth do-synth-count floorplan do-floorplan place do-place \
     congestion mode-timing cts grt route gds do-gds picture routed-picture check-floorplan check-floorplan-case check-flow check-withdrawn \
-    equiv early function ci-flow tools ci clean-run signoff handoff check-handoff
+    equiv early function ci-flow tools ci clean-run signoff handoff check-handoff check-handoff-case
 
 # stages
 kit:
@@ -214,6 +214,26 @@ check-handoff:
 	    || status=1; \
 	grep $(HANDOFF_LINES) $(HANDOFF_CHECKS)/check_handoff.txt; \
 	exit $$status
+
+# the check must fail on an abstract with one pin moved and on a slow view without one setup arc
+HANDOFF_CASES = $(HANDOFF_CHECKS)/cases
+check-handoff-case:
+	mkdir -p $(HANDOFF_CASES)
+	CASE_VIEWS=$(HANDOFF) CASE_OUT=$(HANDOFF_CASES)/pin_moved \
+	    openroad -no_init -exit tests/cases/handoff_pin_moved.tcl > $(HANDOFF_CASES)/pin_moved.log 2>&1 \
+	    || { tail -5 $(HANDOFF_CASES)/pin_moved.log; exit 1; }
+	grep "^moved " $(HANDOFF_CASES)/pin_moved.log
+	! HANDOFF_DIR=$(HANDOFF_CASES)/pin_moved CHECK_DIR=$(HANDOFF_CASES)/pin_moved_check $(HANDOFF_CHECK) \
+	    > $(HANDOFF_CASES)/pin_moved.txt 2>&1
+	grep "^FAIL: pin dot_in_valid: " $(HANDOFF_CASES)/pin_moved.txt
+	CASE_VIEWS=$(HANDOFF) CASE_OUT=$(HANDOFF_CASES)/arc_removed \
+	    openroad -no_init -exit tests/cases/handoff_arc_removed.tcl > $(HANDOFF_CASES)/arc_removed.log 2>&1 \
+	    || { tail -5 $(HANDOFF_CASES)/arc_removed.log; exit 1; }
+	grep "^removed " $(HANDOFF_CASES)/arc_removed.log
+	! HANDOFF_DIR=$(HANDOFF_CASES)/arc_removed CHECK_DIR=$(HANDOFF_CASES)/arc_removed_check $(HANDOFF_CHECK) \
+	    > $(HANDOFF_CASES)/arc_removed.txt 2>&1
+	grep "^FAIL: timing arc core_clk -> dot_in_valid (setup): 0 in the ss_100C_1v60 view, 1 in" $(HANDOFF_CASES)/arc_removed.txt
+	grep "^FAIL: dot_in_valid has no setup check at ss_100C_1v60 " $(HANDOFF_CASES)/arc_removed.txt
 
 equiv: place
 	PNR_EXE=$(PNR_EXE) $(EQUIV_CMD) $(RUN_DIR)/equiv $(RESULTS)/3_place.odb $(SYNTH_DIR)/stages \
