@@ -57,7 +57,9 @@ reset, latency on the netlists), and the hand-off views of `make handoff`.
 Open: two mutant survivors, each with its reason in runs/mutants.rst; the
 listed weaknesses of the testbench (doc/verification.rst, Known weaknesses);
 global-route overflow of 53 tracks spread over the die (detailed routing is
-clean); the hand-off views have not been read back into a top; the sign-off
+clean); read back into a top, the hand-off timing views differ from the
+block's sign-off by up to 0.47 ns at ss_100C_1v60 (11 of 24 comparisons of
+`make check-handoff` fail, integration notes, Reading the views back); the sign-off
 equivalence of RTL and netlist rests on random simulation for 249 of its
 41,334 compare points, where the proof did not close.
 
@@ -68,6 +70,7 @@ equivalence of RTL and netlist rests on random simulation for 249 of its
     make cases         # regenerate the bench scripts from the reference model
     make signoff       # every stage to GDS, the whole sign-off run and the own checks (outside CI)
     make handoff       # GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/handoff
+    make check-handoff # the views of build/handoff read back into a top, against layout and sign-off
 
 The test command is `make ci`. `build/` may be a link to a cache folder.
 
