@@ -66,6 +66,11 @@ routes the fuse bank (Dot-ID decoder integration notes, Footprint); the hand-off
 views have not been read back into a top; the sign-off equivalence of RTL and
 netlist rests on random simulation for 249 of its 41,334 compare points, where
 the proof did not close.
+clean); read back into a top, the hand-off timing views differ from the
+block's sign-off by up to 0.47 ns at ss_100C_1v60 (11 of 24 comparisons of
+`make check-handoff` fail, integration notes, Reading the views back); the sign-off
+equivalence of RTL and netlist rests on random simulation for 249 of its
+41,334 compare points, where the proof did not close.
 
 ## Use
 
@@ -77,6 +82,9 @@ the proof did not close.
     make handoff       # the views with GDS, netlist and SPEF in build/handoff
     make handoff-update  # copy the built LEF and Liberty into handoff/, where they are committed
     make prove-lookup-clear   # proof that mutant survivor 109 changes nothing (outside CI)
+    make signoff       # every stage to GDS, the whole sign-off run and the own checks (outside CI)
+    make handoff       # GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/handoff
+    make check-handoff # the views of build/handoff read back into a top, against layout and sign-off
 
 The test command is `make ci`. `build/` may be a link to a cache folder.
 
