@@ -41,7 +41,7 @@ PLACE_INPUTS = flow/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_repai
 CTS_INPUTS = flow/cts.mk flow/cts_repair.tcl flow/clock_report.tcl flow/flow.sdc constraints/func.sdc
 GRT_INPUTS = flow/route.mk flow/global_route_start.tcl flow/global_route_done.tcl flow/padding.tcl
 ROUTE_INPUTS = flow/route.mk flow/detail_route_done.tcl flow/fillcell_done.tcl
-GDS_INPUTS = flow/final.mk flow/final_done.tcl flow/stream_tech.tcl scripts/gds_pins.py
+GDS_INPUTS = flow/final.mk flow/fill_done.tcl flow/keepout.tcl flow/final_done.tcl flow/stream_tech.tcl scripts/gds_pins.py
 
 .PHONY: kit synth synth-count do-synth do-synth-count floorplan do-floorplan outline place do-place \
     congestion mode-timing cts grt route gds do-gds picture routed-picture check-floorplan check-floorplan-case check-flow check-withdrawn \
@@ -207,7 +207,7 @@ ABSTRACT = $(HANDOFF)/$(DESIGN).lef
 TIMING_VIEWS = $(HANDOFF)/$(DESIGN)_$(SLOW_CORNER).lib $(HANDOFF)/$(DESIGN)_$(FAST_CORNER).lib
 PLAIN_SDC = $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
 VIEWS = $(ABSTRACT) $(TIMING_VIEWS) $(PLAIN_SDC)
-VIEWS_INPUTS = Makefile flow/handoff.tcl flow/abstract_keepout.tcl flow/keepout.tcl flow/handoff_sdc.tcl \
+VIEWS_INPUTS = Makefile flow/handoff.tcl flow/corner_parasitics.tcl flow/abstract_keepout.tcl flow/keepout.tcl flow/handoff_sdc.tcl \
     constraints/func.sdc constraints/shift.sdc scripts/view_header.tcl
 
 # The layout tool signs the LEF and Liberty that it writes on their first line, and the
@@ -245,6 +245,7 @@ do-views:
 handoff: views
 	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
 	ls -l $(HANDOFF)
+	$(MAKE) --no-print-directory check-handoff
 
 # the committed copies in handoff/, which sign-off compares with the views just built
 handoff-update: views

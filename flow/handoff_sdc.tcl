@@ -228,7 +228,7 @@ set channel [open $measured w]
 puts $channel [join [plain::translate $source_sdc {}] "\n"]
 close $channel
 read_sdc $measured
-read_spef $::env(RESULTS_DIR)/6_final.spef
+source $::env(FLOW_SCRIPTS)/corner_parasitics.tcl
 if {$plain::helper eq ""} {
     error "$source_sdc sources no helper that gives the mean clock arrival"
 }
