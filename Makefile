@@ -207,7 +207,7 @@ ABSTRACT = $(HANDOFF)/$(DESIGN).lef
 TIMING_VIEWS = $(HANDOFF)/$(DESIGN)_$(SLOW_CORNER).lib $(HANDOFF)/$(DESIGN)_$(FAST_CORNER).lib
 PLAIN_SDC = $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
 VIEWS = $(ABSTRACT) $(TIMING_VIEWS) $(PLAIN_SDC)
-VIEWS_INPUTS = Makefile flow/handoff.tcl flow/corner_parasitics.tcl flow/abstract_keepout.tcl flow/keepout.tcl flow/handoff_sdc.tcl \
+VIEWS_INPUTS = Makefile flow/handoff.tcl flow/corner_parasitics.tcl flow/extract_corner.tcl flow/abstract_keepout.tcl flow/keepout.tcl flow/handoff_sdc.tcl \
     constraints/func.sdc constraints/shift.sdc scripts/view_header.tcl
 
 # The layout tool signs the LEF and Liberty that it writes on their first line, and the
@@ -221,6 +221,13 @@ handoff_sdc = $(ORFS) run RUN_SCRIPT=flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=6_ha
     CORNERS=$(2) HANDOFF_CORNER_NAME=$(3) HANDOFF_DELAY=$(4) HANDOFF_MODE=$(1) \
     HANDOFF_MODE_SDC=constraints/$(1).sdc HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) HANDOFF_DIR=$(abspath $(HANDOFF))
 
+# extract_corner EXTREME: parasitics of the routed layout at one extreme of the extraction
+# rules, extracted from the routed DEF by OpenROAD as sign-off does (tools/README.rst says why)
+EXTRACT_RULES = $(PDK_ROOT)/$(PDK)/libs.tech/openlane/rules.openrcx.sky130A
+extract_corner = EXTRACT_LEFS="$(LAYOUT_LEFS)" EXTRACT_DEF=$(abspath $(FINAL_DEF)) EXTRACT_RULES=$(EXTRACT_RULES).$(1).calibre \
+    EXTRACT_SPEF=$(abspath $(HANDOFF_WORK))/$(1).spef openroad -no_init -threads 1 -exit flow/extract_corner.tcl \
+    > $(HANDOFF_WORK)/extract_$(1).log 2>&1 || { tail -5 $(HANDOFF_WORK)/extract_$(1).log; exit 1; }
+
 views: gds
 	@$(STAGE) $(STAMPS)/views.sum $(lastword $(TIMING_VIEWS)) $(STAMPS)/gds.sum $(VIEWS_INPUTS) \
 	    -- $(MAKE) --no-print-directory do-views
@@ -228,14 +235,16 @@ views: gds
 
 do-views:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(call extract_corner,max) & max=$$!; $(call extract_corner,min) & min=$$!; \
+	    wait $$max; first=$$?; wait $$min; test $$first = 0 -a $$? = 0
 	$(call handoff_sdc,func,slow,$(SLOW_CORNER),max)
 	$(call handoff_sdc,func,fast,$(FAST_CORNER),min)
 	$(call handoff_sdc,shift,slow,$(SLOW_CORNER),max)
 	$(call handoff_sdc,shift,fast,$(FAST_CORNER),min)
-	$(ORFS) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=6_handoff_slow CORNERS=slow \
+	$(ORFS) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=6_handoff_slow CORNERS=slow HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) \
 	    HANDOFF_SDC=$(abspath $(HANDOFF)/$(DESIGN)_func.sdc) HANDOFF_LIB=$(abspath $(firstword $(TIMING_VIEWS))) \
 	    HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_ABSTRACT=1
-	$(ORFS) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=6_handoff_fast CORNERS=fast \
+	$(ORFS) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=6_handoff_fast CORNERS=fast HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) \
 	    HANDOFF_SDC=$(abspath $(HANDOFF)/$(DESIGN)_func.sdc) HANDOFF_LIB=$(abspath $(lastword $(TIMING_VIEWS))) \
 	    HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_ABSTRACT=0
 	tclsh scripts/view_header.tcl "$(VIEW_HEADER)" "$(TOOL_NAMES)" $(ABSTRACT) $(TIMING_VIEWS)

@@ -107,6 +107,8 @@ namespace eval plain {
 
     proc driving_cell {args} {
         variable noted
+        variable drivers
+        lappend drivers [render $args]
         if {$noted} return
         set noted 1
         emit "# No set_driving_cell. The timing views are written from this file, and a driving"
@@ -162,6 +164,7 @@ namespace eval plain {
         variable clocks {}
         variable helper ""
         variable noted 0
+        variable drivers {}
         variable latency $insertion
 
         set child [interp create]
@@ -228,6 +231,12 @@ set channel [open $measured w]
 puts $channel [join [plain::translate $source_sdc {}] "\n"]
 close $channel
 read_sdc $measured
+
+# L is measured with the constraints' driving cells on the clock ports, as sign-off times
+# the block, although the plain constraints leave them out.
+foreach driver $plain::drivers {
+    eval set_driving_cell $driver
+}
 source $::env(FLOW_SCRIPTS)/corner_parasitics.tcl
 if {$plain::helper eq ""} {
     error "$source_sdc sources no helper that gives the mean clock arrival"
@@ -270,7 +279,8 @@ if {[file exists $work/$mode.max] && [file exists $work/$mode.min]} {
         "# L is the mean over the rising-edge registers of the clock, macros and clock gates left" \
         "# out, of the midpoint of early and late clock arrival. It was measured on the routed" \
         "# layout with its extracted parasitics, one corner loaded a session, propagated clocks," \
-        "# the derates below and no driving cell on the clock port." \
+        "# the derates below, and the driving cell of the block's constraints on the clock port," \
+        "# which stands for the chip's clock buffer." \
     ]
     dict for {clock values} $latency {
         lappend header [format "#   %s %.3f ns at %s, %.3f ns at %s" $clock \
