@@ -265,11 +265,17 @@ SRAM input drivers
 ------------------
 
 Every SRAM input pin but clk0 and clk1 has a buffer of its own
-(sky130_fd_sc_hd__buf_2), placed 2 um outside the halo at the pin and kept
-from repair together with its net to the pin. Its final driver then stands
-within 20 um of the pin, whatever drives the pin's logic from further away. The
-ten macros have 55 such pins each, 550 in all, on their port-0 edge facing the
-middle channel and on their sides facing the gaps.
+(sky130_fd_sc_hd__buf_2), put on the free site nearest to a spot 2 um outside
+the halo at the pin, fixed there, and kept from repair together with its net
+to the pin. Its final driver then stands within 20 um of the pin, whatever
+drives the pin's logic from further away; the floorplan check measures at most
+11.4 um on the layout of release 1.0. The ten macros have 55 such pins each,
+550 in all, on their port-0 edge facing the middle channel and on their sides
+facing the gaps. The buffers are fixed because the legalizer otherwise pushed
+them: left movable, two buffers on the dot store's east edges were pushed 14 um
+east by the logic that global placement had packed against the macro, and
+their pins' drivers stood 20.7 and 22.5 um off (CI floorplan check on the
+layout of commit c1bcb48).
 
 Clock trees
 -----------
