@@ -272,6 +272,152 @@ Findings of the layout runs
        up to 1,153 tracks at the gaps' mouths.
      - low
      - A soft blockage covers each whole gap, and the middle channel takes
-       60% of that height. The overflow is 53 tracks, and detailed routing is
-       clean.
+       60% of that height. The overflow was 53 tracks, and detailed routing
+       was clean (row C3 takes it to zero).
      - runs mouths_rtl, gap_blockage and rtl_freeze (run record RTL freeze)
+
+Closure findings
+----------------
+
+A read-through of the documents, constraints, flow scripts, sign-off
+configuration and run records after RTL freeze, with no flow run for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The flow solved the outline again from every new netlist, so an ECO,
+       a repair setting or a new tool version could move the die by a few
+       sites, and with it the macros, pins, keep-out and the supply feed
+       points listed at x = 3,190.10 um, while the chip's copy of the
+       footprint stayed as it was.
+     - high
+     - The flow takes the frozen die and core as set figures. The solver
+       stays as ``make outline``, which prints its outline beside the frozen
+       one (equal for the release netlist). The floorplan check fails on any
+       other die or core.
+     - ``make check-floorplan``, and ``make check-floorplan-case`` with the
+       die a site wider (run record Release 1.0)
+   * - C2
+     - The locked limits hold the outline as a goal on die_area_um2 (at most
+       6,361,000 um2), which the project's copy lacked, so the lock check
+       failed.
+     - medium
+     - The locked limits are copied into signoff/.
+     - sign-off lock and goals (release run)
+   * - C3
+     - Global route ended 53 tracks over, worst at 110% in the builder's
+       cluster at (1,076, 359) um, where an ECO would land and reroute
+       incrementally.
+     - medium
+     - met4 straps every 54.28 um, since a strap with its via stacks took a
+       third of the vertical tracks of the gcells it crossed; a setup margin
+       of 1.3 ns in repair; 10% adjustment on met3 and met4; every net routed
+       again after the repairs. Global route ends at zero overflow.
+     - runs overflow_1 to overflow_10 (run record Global-route overflow),
+       release run
+   * - C4
+     - The routed netlist, the one handed over, had no complete proof
+       against the RTL; sign-off's rtl check rests on random cycles for 248 of
+       41,334 compare points.
+     - medium
+     - ``make signoff`` proves the routed netlist equal to the RTL with the
+       project's equivalence check and fails when the proof fails or gives no
+       answer.
+     - ``make equiv-routed`` (release run), ``make equiv-routed-case`` with
+       one AND gate made an OR
+   * - C5
+     - Mutant survivor 109 (relaxation, ~lookup_clear stuck at 1) rested on
+       reasoning and a simulation monitor only.
+     - low
+     - No stimulus can show it. A k-induction proof on a copy of the units
+       from the store to the egress, with the mutation in, shows that pass 2
+       never issues in the cycle kept for the bitmap clear. The design is
+       unchanged.
+     - ``make prove-lookup-clear``, and ``make prove-lookup-clear-case``,
+       which fails (run record Mutants)
+   * - C6
+     - No release sign-off from a clean checkout had been run. The first
+       release build, of commit c1bcb48, then failed the floorplan check of
+       CI on its placed layout: the closure changes had moved the logic
+       beside the dot store, and the legalizer pushed two SRAM pin buffers
+       so that their pins' drivers stood 20.7 and 22.5 um off, over the
+       20 um of the plan.
+     - medium
+     - The SRAM pin buffers are fixed on the free site nearest to their spot
+       (at most 11.4 um from their pins since). ``make signoff`` from a clean
+       checkout with an empty build/ and 8 threads, with the sign-off command
+       under --release, on the commit with that fix.
+     - release run (run record Release 1.0)
+
+Hand-off findings
+-----------------
+
+A read-through of the hand-off target, its scripts and the integration notes,
+with no flow run for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The abstract blocked every layer over the whole outline, so the chip
+       could not place or route its fuse bank in the keep-out. The block's
+       density fill also covered about three quarters of the keep-out on met1
+       to met4.
+     - high
+     - The abstract blocks li1, met1 to met4, their vias and pwell as the
+       outline less the keep-out; met5 and nwell stay whole. The fill step
+       leaves met1 to met4 fill out of the keep-out. The footprint and the
+       corner's coordinates are in the integration notes.
+     - ``make views`` stops if anything of the block lies on those layers in
+       the keep-out; ``make check-floorplan``; sign-off drc with density
+   * - H2
+     - The hand-off SDC sourced the sign-off command's helper by an absolute
+       path and called at_mean_arrival, so a chip's timing session stopped at
+       the source line. The shift mode was not delivered.
+     - high
+     - Plain SDC for func and shift, generated from the constraints, with each
+       port delay a number against the clock port, L and its basis stated,
+       every exception with its reason.
+     - ``make views``; the generator stops on any command it does not know
+       or a name that matches nothing; ``make check-handoff`` reads the func
+       file
+   * - H3
+     - The timing views and the abstract were never read back.
+     - medium
+     - ``make check-handoff`` reads the technology LEF, the abstract and both
+       views into one session of a top, compares pins and arcs, and compares
+       each interface's slack with sign-off within 80 ps. The check first
+       failed on the views by up to 0.44 ns: the insertion delay in the plain
+       constraints left out the clock port's driving cell, and the views
+       rested on the layout tool's extraction, which differs from sign-off's.
+       Both are fixed; the 24 comparisons now agree within 7 ps.
+     - ``make check-handoff`` in ``make handoff`` (release run, Hand-off
+       read-back), ``make check-handoff-case`` (pin moved, arc removed)
+   * - H4
+     - The views lived only in build/, so nothing compared a new build with
+       what the chip team holds.
+     - medium
+     - The abstract and both Liberty views are committed in handoff/ and
+       listed under [[rebuilt]]; ``make signoff`` builds the views first.
+     - sign-off rebuilt (release run)
+   * - H5
+     - The integration notes gave no measured latency, insertion delay, pin
+       table or IR share.
+     - medium
+     - The notes give the scoring and dot latencies on RTL and netlists, the
+       rate, L at each corner, the pins by edge, the footprint, the supply
+       pins and IR drop, and the chains.
+     - release run; integration notes
