@@ -403,7 +403,8 @@ with no flow run for it.
        failed on the views by up to 0.44 ns: the insertion delay in the plain
        constraints left out the clock port's driving cell, and the views
        rested on the layout tool's extraction, which differs from sign-off's.
-       Both are fixed; the 24 comparisons now agree within 7 ps.
+       Both are fixed; the 24 comparisons agree within 9 ps on the release
+       views.
      - ``make check-handoff`` in ``make handoff`` (release run, Hand-off
        read-back), ``make check-handoff-case`` (pin moved, arc removed)
    * - H4

@@ -1,12 +1,18 @@
 Dot-ID decoder integration notes
 ================================
 
-The decoder is delivered as a hard block, ``dot_id_decoder``. ``make views``
-writes its abstract, Liberty timing views and constraints from the routed
-layout, and ``make handoff`` adds the stream, the netlist and the parasitics,
-all in build/handoff. The abstract and the Liberty views are also committed in
-handoff/, and every sign-off checks that they equal the views just built.
+The decoder is delivered as a hard block, ``dot_id_decoder``, of 3,190.10 by
+1,993.76 um with ten sky130_sram_1kbyte_1rw1r_32x256_8 macros inside. ``make
+views`` writes its abstract, Liberty timing views and constraints from the
+routed layout, and ``make handoff`` adds the stream, the netlist and the
+parasitics, all in build/handoff, and then reads the views back into a top
+(Reading the views back). The abstract and the Liberty views are also committed
+in handoff/, and every sign-off checks that they equal the views just built.
 ``make handoff-update`` copies new views there.
+
+Figures in these notes come from the release run (run record Release 1.0) unless
+another run is named. Figures that rest on the SRAMs' typical-only timing
+view are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -17,12 +23,15 @@ handoff/, and every sign-off checks that they equal the views just built.
      - abstract, committed
    * - dot_id_decoder_ss_100C_1v60.lib, dot_id_decoder_ff_n40C_1v95.lib
      - timing views of the slow and fast corners, each written with only its
-       corner loaded, committed
+       corner loaded and from its own extraction, committed
    * - dot_id_decoder_func.sdc, dot_id_decoder_shift.sdc
      - constraints of each mode in plain SDC, port delays against the clock
        ports
    * - 6_final.gds, 6_final.v, 6_final.spef
-     - stream, netlist and parasitics of the routed layout
+     - stream, netlist and parasitics of the routed layout; the parasitics are
+       the layout tool's single extraction, which differs from sign-off's by
+       up to 0.11 ns on long port paths, while the views rest on the
+       per-corner extraction that sign-off uses (open, see README)
 
 Boot sequence
 -------------
@@ -39,15 +48,56 @@ Boot sequence
 
 A core reset alone keeps the pattern table, so after it only steps 3 and 4 are
 needed. The table may be rewritten while the decoder runs, at the cost of
-STATUS.table_write_live and of dots of that frame seeing either entry.
+STATUS.table_write_live and of dots of that frame seeing either entry. No
+control output (dot_in_ready, dot_out_valid, dot_out_last, cfg_ack) is unknown
+or high from the third core_clk edge of a reset until 40 cycles after its
+release (four-state reset check, both netlists).
 
-Clocks and timing
------------------
+Throughput and latency
+----------------------
 
-core_clk and reg_clk are asynchronous. The block's port budgets count from the
-mean clock arrival at its port registers, so the chip-level clock tree should
-deliver core_clk to the block's clock pin with the insertion delay given in
-the Liberty views. The budgets of the block are:
+The block has four scoring lanes, so it scores one dot every 4 core_clk cycles
+(16 divided by the lanes). The workload of the testbench measures this and the
+latencies below, in core_clk cycles, on the RTL and, by the same bench, on the
+synthesized and the routed netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RTL
+     - Synthesized
+     - Routed
+   * - Dot accepted at scoring to its top two candidates registered
+     - 9
+     - 9
+     - 9
+   * - Dot accepted at dot_in to its labelled dot leaving at dot_out, least
+     - 345
+     - 345
+     - 345
+   * - The same, greatest
+     - 1,217
+     - 1,217
+     - 1,217
+   * - Scoring rate, cycles per dot
+     - 4.000
+     - not measured
+     - not measured
+
+The dot_in to dot_out latency counts every dot of the workload that leaves at
+dot_out, labelled or not. It is long because relaxation works on whole rows of
+the band, so a dot leaves only after the rows around it have been scored and
+passed through both relaxation passes. Dropped dots and frame markers are not
+timed.
+
+Clocks and port budgets
+-----------------------
+
+core_clk (12.5 ns) and reg_clk (50 ns) are asynchronous. The block's port
+budgets count from the mean clock arrival at its registers, so the chip's
+clock tree should deliver each clock to the block's clock pin balanced with
+the chip's own registers minus the insertion delay below.
 
 .. list-table::
    :header-rows: 1
@@ -57,86 +107,101 @@ the Liberty views. The budgets of the block are:
      - Budget outside the block
    * - dot_in_* (input), dot_in_ready (output)
      - west
-     - 5.0 ns of the 12.5 ns core_clk period
+     - 5.0 ns of the core_clk period
    * - dot_out_* (output), dot_out_ready (input)
      - east, north of the keep-out
      - 5.6 ns of the core_clk period
    * - cfg_* (inputs and outputs)
      - north
-     - 20 ns of the 50 ns reg_clk period
+     - 20 ns of the reg_clk period
    * - scan_en, test_mode, scan_in, scan_out
      - south, west half
-     - shift mode only, 40 ns
+     - shift mode only, 8 ns of the 40 ns shift period
 
-Test
+The insertion delay L is the mean over the rising-edge registers of a clock,
+macros and clock gates left out, of the midpoint of early and late arrival,
+from the clock port with the block constraints' driving cell
+(sky130_fd_sc_hd__buf_4) on it, which stands for the chip's clock buffer.
+``make views`` measures it with one corner loaded and that corner's
+parasitics, extracted from the routed layout with the kit's rules as sign-off
+extracts them. It equals sign-off's mean clock arrival of each clock and
+corner to within a picosecond. The plain constraints carry it: an input delay is
+the budget plus L, an output delay the budget less L, -max with L at
+ss_100C_1v60 and -min with L at ff_n40C_1v95.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - L at ss_100C_1v60
+     - L at ff_n40C_1v95
+   * - core_clk
+     - 3.338 ns
+     - 1.236 ns
+   * - reg_clk
+     - 1.307 ns
+     - 0.478 ns
+
+Because one -min number carries the fast corner's L, a top that times hold at
+ss_100C_1v60 with these constraints sees hold misses at the inputs that the
+block does not have (-1.49 ns at dot_in, -1.27 ns at dot_out_ready and
+-0.25 ns at cfg, read back by ``make check-handoff``). Port hold must be taken
+from ff_n40C_1v95. Every exception of the block's constraints is carried over
+with its reason. The plain constraints set no driving cell, because the
+timing views are written from them and a driving cell on the clock ports
+would count into every arc of the model; the chip's own clock buffer takes
+its place.
+
+Pins
 ----
 
-test_mode bypasses both reset synchronizers and holds every SRAM chip select
-inactive. scan_en shifts eight chains on core_clk (scan_in[7:0] to
-scan_out[7:0]) and one on reg_clk (scan_in[8] to scan_out[8]). Both clocks run
-at 25 MHz in shift mode. The chains are stitched by placement, so their lengths
-are given in the hand-off record of the run that built the views.
+Signal pins are on met2 on the north and south edges and on met3 on the west
+and east edges. Positions are the pin centres, in um from the south-west
+corner, along the edge.
 
-Physical
---------
+.. list-table::
+   :header-rows: 1
 
-Signals use met1 to met4. The block's power grid uses met4 and met5, and its
-supply pins are the met5 strap ends on the west and east edges. The static
-IR-drop limit of the specification (3% per rail) is shared between the block and
-the chip grid above it, since the drops add: the block's own share is measured
-with its supply pins held at the nominal voltage, and the chip grid must keep
-its own drop to what is left.
+   * - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - west
+     - met3
+     - dot_in_data[39:0], dot_in_valid, dot_in_last, dot_in_ready
+     - y = 598.74 to 1,594.26
+   * - east
+     - met3
+     - dot_out_data[47:0], dot_out_valid, dot_out_last, dot_out_ready
+     - y = 1,141.38 to 1,314.10
+   * - north
+     - met2
+     - cfg_req, cfg_we, cfg_addr[11:0], cfg_wdata[31:0], cfg_ack,
+       cfg_rdata[31:0]
+     - x = 895.39 to 1,454.75
+   * - north
+     - met2
+     - reg_clk, reg_rst_n
+     - x = 1,475.91, 1,476.83
+   * - north
+     - met2
+     - core_clk, core_rst_n
+     - x = 1,603.79, 1,604.71
+   * - south
+     - met2
+     - scan_in[8:0], scan_out[8:0], scan_en, test_mode
+     - x = 160.31 to 1,435.43
+   * - west and east
+     - met5
+     - VDD (72 strap ends on each edge), VSS (73 on each edge)
+     - every 27.2 um, from y = 19.04 um
 
 Footprint
 ---------
 
 The outline is a rectangle of 3,190.10 by 1,993.76 um with its origin at the
 south-west corner. Its south-east corner, the east half of the south quarter,
-is kept out for the chip's fuse bank:
-
-The south-east corner of the outline, the east half of its south quarter, is
-kept free of cells, macros and routing on met1 to met4 for the chip's fuse
-bank. met5 power straps cross it. Signals use met1 to met4; the block's power
-grid uses met4 and met5, and its supply pins are the met5 strap ends on the
-west and east edges. The static IR-drop limit of the specification (3% per
-rail) is shared between the block and the chip grid above it, since the drops
-add: the block's own share is measured with its supply pins held at the
-nominal voltage, and the chip grid must keep its own drop to what is left.
-
-Reading the views back
-----------------------
-
-``make check-handoff`` reads the views of ``build/handoff`` the way a top
-will. The kit's technology LEF and the abstract, both Liberty views as the
-corners ss_100C_1v60 and ff_n40C_1v95 of one OpenSTA session, and a generated
-top that holds one instance of the block, with every port tied to a top port
-of the same name, are read together. The hand-off constraints are applied at
-the top with the clocks propagated, and the ports get the driver
-(sky130_fd_sc_hd__buf_4) and the load (10 fF) of the block's own constraints,
-so that both sides are timed alike. The check compares:
-
-* every pin of the abstract (name, layer, edge and position of each shape)
-  with the routed layout, and the abstract's size with the die,
-* the timing arcs of the two Liberty views with each other, because the timer
-  takes a cell's arcs from the view read first, and an arc missing from the
-  other view would go unseen,
-* the worst setup and hold slack of each interface at each corner with the
-  block's own figure for the same interface and corner, taken from the
-  per-endpoint slacks of the sign-off's func timing runs.
-
-A port that the sign-off times and the top does not is a failure, and so is a
-missing view, layout or sign-off file or a line of them that can't be read.
-``make check-handoff-case`` shows the check failing on an abstract with
-dot_in_valid's pin moved 10 um north and on a slow view without dot_in_valid's
-setup arc.
-
-The block was signed off with its port delays counted from a reference
-register near the mean clock arrival. Its late arrival enters the -max delays
-and its early arrival the -min delays, which with the 5% derates is the mean
-arrival R times 1.05 or 0.95. The hand-off constraints carry plain numbers,
-with the slow corner's mean arrival L_slow in -max and the fast corner's
-L_fast in -min. The top's slack is therefore expected to be the block's plus
-this offset:
+is kept out for the chip's fuse bank.
 
 .. list-table::
    :header-rows: 1
@@ -151,24 +216,95 @@ this offset:
      - 3,190.10
      - 497.76
 
-Inside the keep-out the block has no cells and no pins or wires on li1 and
-met1 to met4. The abstract LEF blocks these layers, the vias between them
-and pwell over the outline less the keep-out, as two rectangles for each
-layer. The chip
-may place its fuse bank there and route it on li1 and met1 to met4. met5 is
-blocked over the whole outline, because the block's power straps and their
-east supply pins cross the keep-out. nwell is blocked over the whole outline
-too, because the wells of the cells along the keep-out's west edge reach
-0.19 um into it, and the fuse bank's wells must keep their spacing from them.
+Inside the keep-out the block has no cells, and no pins, wires or fill on li1
+and met1 to met4. The abstract blocks these layers, the vias between them and
+pwell over the outline less the keep-out, as two rectangles for each layer, so
+the chip may place its fuse bank there and route it on li1 and met1 to met4.
+met5 is blocked over the whole outline, because the block's power straps and
+their east supply pins cross the keep-out. nwell is blocked over the whole
+outline too, because the wells of the cells along the keep-out's west edge
+reach 0.19 um into it, and the fuse bank's wells must keep their spacing from
+them.
 
 The kit's technology LEF has no overlap layer, so a placer sees the block as
-the whole rectangle. The fuse bank is placed by hand as a fixed instance
-inside the keep-out, and its overlap with the block's rectangle is expected
-there.
+the whole rectangle. The fuse bank is placed by hand as a fixed instance inside
+the keep-out, and its overlap with the block's rectangle is expected there.
 
-Note that the GDS of the signed-off layout still holds the block's density
-fill inside the keep-out on met1 to met5, which must be taken out before the
-fuse bank is routed (Dot-ID decoder README, Closed and open).
+Power
+-----
+
+The block's supply pins are the met5 strap ends on the west and east edges.
+Inside, met1 rails run along the rows, met4 straps of 1.6 um stand every
+54.28 um where no macro or keep-out is, and met5 straps of 1.6 um cross the
+whole block every 27.2 um. The macros' vccd1 and vssd1 are on VDD and VSS.
+
+The static IR-drop limit of the specification, 3% per rail, is shared between
+the block and the chip grid above it, since the drops add. The block's own drop
+is measured with its supply pins held at the nominal voltage: 0.52% (9.4 mV) at
+a power of 131.9 mW, with 6 mW for each macro, both estimates. The chip grid
+must keep its own drop at the block's pins to 2.48% or less.
+
+Test
+----
+
+test_mode bypasses both reset synchronizers and holds every SRAM chip select
+inactive. scan_en shifts nine chains, each clocked at 25 MHz in shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+   * - scan_in[0] to scan_out[0]
+     - core_clk
+     - 1,685
+   * - scan_in[1..7] to scan_out[1..7]
+     - core_clk
+     - 1,684 each
+   * - scan_in[8] to scan_out[8]
+     - reg_clk
+     - 87
+
+The lengths are those of the routed layout (scan shift check, which shifts a
+pattern through every chain of the routed netlist). The chains are stitched by
+placement, so they change with any new layout.
+
+Reading the views back
+----------------------
+
+``make check-handoff`` reads the views of build/handoff the way a top will.
+The kit's technology LEF and the abstract, both Liberty views as the corners
+ss_100C_1v60 and ff_n40C_1v95 of one OpenSTA session, and a generated top that
+holds one instance of the block, with every port tied to a top port of the
+same name, are read together. The hand-off func constraints are applied at the
+top with the clocks propagated, and the ports get the driver
+(sky130_fd_sc_hd__buf_4) and the load (10 fF) of the block's own constraints.
+The check compares:
+
+* every pin of the abstract (name, layer, edge and position of each shape)
+  with the routed layout, and the abstract's size with the die,
+* the timing arcs of the two Liberty views with each other, because the timer
+  takes a cell's arcs from the view read first,
+* the worst setup and hold slack of each interface at each corner with the
+  block's own figure for the same interface and corner, taken from the
+  per-endpoint slacks of the sign-off's func timing runs.
+
+A port that the sign-off times and the top does not is a failure, and so is a
+missing view, layout or sign-off file or a line of them that can't be read.
+``make check-handoff-case`` shows the check failing on an abstract with
+dot_in_valid's pin moved 10 um north and on a slow view without dot_in_valid's
+setup arc.
+
+The block was signed off with its port delays counted from a reference
+register near the mean clock arrival, late for -max and early for -min, which
+with the 5% derates is its arrival R times 1.05 or 0.95. The plain constraints
+carry L_slow in -max and L_fast in -min. The top's slack is therefore expected
+to be the block's plus this offset, where R is the reference register's
+arrival at the corner being timed:
+
+.. list-table::
+   :header-rows: 1
 
    * - Check
      - Inputs
@@ -180,88 +316,19 @@ fuse bank is routed (Dot-ID decoder README, Closed and open).
      - L_fast - 0.95 R
      - 0.95 R - L_fast
 
-R is the reference register's arrival at the corner being timed. At the corner
-whose L the numbers carry, the offset is the clock's on-chip variation at the
-reference register (0.151 ns for core_clk at ss_100C_1v60). At the other
-corner it also holds the spread of the insertion delay between the corners
-(1.820 ns for core_clk in setup at ff_n40C_1v95). The difference between the
-reference register and the mean (at most 4 ps) is in it too.
+The tolerance is 80 ps. It covers what a model loses at the boundary: the
+wire of an output's port net is inside the model's arc and counted again at
+the top as the pin's capacitance, and the model's tables are interpolated
+between slew points where the block was timed at the driving buffer's slew.
+The figure was measured once, with a model written by OpenSTA from the
+signed-off layout with the flow's parasitics and without derates, which
+agreed with the block timed the same way to within 80 ps at ss_100C_1v60 and
+40 ps at ff_n40C_1v95.
 
-The tolerance is 80 ps. It covers what the model loses at the boundary, since
-the offset takes the clock terms exactly. The wire of an output's port net is
-inside the model's arc and is counted again at the top as the pin's
-capacitance. The model is also written with an ideal slew at the clock pin,
-where the block was timed with the driving buffer's. This loss was measured with a model written by
-OpenSTA from the signed-off layout and its sign-off parasitics without derates
-and read back the same way. It agreed with the block, timed without derates,
-to within 80 ps at ss_100C_1v60 and 40 ps at ff_n40C_1v95. That measurement
-was made in the build folder and is not part of the check.
-
-Figures of run base
-~~~~~~~~~~~~~~~~~~~
-
-The check was run at commit 7a07720 on the layout and sign-off output of run
-base and on the views that ``make handoff`` wrote for that layout, with the
-Liberty views copied to their corner names. The generated hand-off constraints
-did not exist yet, so a stand-in was written by hand from the port budgets and
-the sign-off's mean arrivals (core_clk 3.013 and 1.137 ns, reg_clk 1.364 and
-0.504 ns, slow and fast). The abstract's size and its 199 pins match the
-routed layout, and both views hold the same 376 timing arcs. Of the 24 slack
-comparisons, 13 pass and 11 fail:
-
-.. csv-table:: Worst slack in ns, top against block
-   :header: Interface, Check, Corner, Top, Block, Offset, Off by, Result
-
-   dot_in inputs, setup, ss_100C_1v60, +4.419, +4.439, +0.151, -0.171, FAIL
-   dot_in inputs, hold, ss_100C_1v60, -0.944, +0.591, -1.726, +0.190, FAIL
-   dot_in inputs, setup, ff_n40C_1v95, +4.497, +6.322, -1.820, -0.006, ok
-   dot_in inputs, hold, ff_n40C_1v95, +0.185, +0.121, +0.057, +0.007, ok
-   dot_in_ready, setup, ss_100C_1v60, +4.736, +4.463, -0.151, +0.423, FAIL
-   dot_in_ready, hold, ss_100C_1v60, +4.023, +2.171, +1.726, +0.126, FAIL
-   dot_in_ready, setup, ff_n40C_1v95, +8.073, +6.215, +1.820, +0.039, ok
-   dot_in_ready, hold, ff_n40C_1v95, +0.820, +0.722, -0.057, +0.155, FAIL
-   dot_out outputs, setup, ss_100C_1v60, +4.429, +4.108, -0.151, +0.471, FAIL
-   dot_out outputs, hold, ss_100C_1v60, +2.910, +1.179, +1.726, +0.005, ok
-   dot_out outputs, setup, ff_n40C_1v95, +7.581, +5.731, +1.820, +0.030, ok
-   dot_out outputs, hold, ff_n40C_1v95, +0.403, +0.366, -0.057, +0.093, FAIL
-   dot_out_ready, setup, ss_100C_1v60, +2.608, +2.586, +0.151, -0.129, FAIL
-   dot_out_ready, hold, ss_100C_1v60, -0.843, +0.705, -1.726, +0.178, FAIL
-   dot_out_ready, setup, ff_n40C_1v95, +3.395, +5.243, -1.820, -0.029, ok
-   dot_out_ready, hold, ff_n40C_1v95, +0.261, +0.195, +0.057, +0.010, ok
-   cfg inputs, setup, ss_100C_1v60, +27.693, +27.592, +0.072, +0.029, ok
-   cfg inputs, hold, ss_100C_1v60, -0.222, +0.571, -0.796, +0.003, ok
-   cfg inputs, setup, ff_n40C_1v95, +28.175, +28.987, -0.835, +0.022, ok
-   cfg inputs, hold, ff_n40C_1v95, +0.162, +0.140, +0.025, -0.003, ok
-   cfg outputs, setup, ss_100C_1v60, +28.120, +28.025, -0.072, +0.167, FAIL
-   cfg outputs, hold, ss_100C_1v60, +1.842, +0.947, +0.796, +0.100, FAIL
-   cfg outputs, setup, ff_n40C_1v95, +29.934, +29.087, +0.835, +0.012, ok
-   cfg outputs, hold, ff_n40C_1v95, +0.321, +0.281, -0.025, +0.065, ok
-
-No port path starts or ends at an SRAM, so none of these figures rests on the
-SRAMs' typical-only view.
-
-At ss_100C_1v60 the views are off by 0.10 to 0.47 ns, optimistic on the
-outputs and pessimistic on the dot_in and dot_out_ready inputs. The slow view
-is written from the flow's one parasitics file and not from the sign-off's
-slow-corner extraction. Timed with the flow's parasitics, the mean core_clk
-arrival at ss_100C_1v60 is 2.695 ns, against 3.013 ns in sign-off. The early
-and late groups of an output arc in the views also differ by a few ps only
-(4.795 against 4.800 ns at the first point of dot_out_last), so the views do
-not carry the sign-off's derates either. At ff_n40C_1v95 the hold of
-dot_in_ready and of the dot_out outputs is optimistic by 0.155 and 0.093 ns.
-The views must be written again from the sign-off's corner parasitics and with
-the derates before the check can pass.
-
-The hand-off constraints give one -min number for both corners, which carries
-the fast corner's insertion delay. At ss_100C_1v60 the top therefore shows
-hold slacks of -0.944 ns (dot_in inputs), -0.843 ns (dot_out_ready) and
--0.222 ns (cfg inputs) that the block does not have, as the offsets predict.
-A top must take the hold of these ports from ff_n40C_1v95 only, or be given
-numbers for each corner.
-
-Both Liberty views name their library ``dot_id_decoder``. OpenSTA warns and
-keeps each for its corner, but a tool that keys libraries by name may not.
-The sign-off output keeps the worst path of each endpoint only, so an input
-whose path ends at a register with a worse path from elsewhere is not in the
-block's figure. In this run each interface's figure matched a search from its
-ports.
+On the release views the check passes: the abstract's 199 pins match the
+routed layout, both views hold the same 376 arcs, and all 24 slack
+comparisons agree with sign-off to within 9 ps (run record Release 1.0, Hand-off
+read-back). Views written from the layout tool's own extraction had missed by
+up to 0.111 ns (dot_out_ready setup at ss_100C_1v60), because that extraction
+differs from the one sign-off uses; the views are therefore written from the
+parasitics that OpenROAD extracts from the routed DEF with the kit's rules.

@@ -126,11 +126,102 @@ SRAMs rest on their typical view and are estimates.
      - 53
      - 0
      - 729,666
+   * - overflow_1
+     - global route
+     - 1.235
+     - 0
+     - 0.150
+     - 53
+     - not routed
+     - not measured
+   * - overflow_2
+     - global route
+     - 0.639
+     - 0
+     - 0.150
+     - 11
+     - not routed
+     - not measured
+   * - overflow_3
+     - global route
+     - 0.870
+     - 0
+     - 0.150
+     - 26
+     - not routed
+     - not measured
+   * - overflow_4
+     - global route
+     - 0.681
+     - 0
+     - 0.150
+     - 9
+     - not routed
+     - not measured
+   * - overflow_5
+     - global route
+     - 1.492
+     - 0
+     - 0.150
+     - 6
+     - not routed
+     - not measured
+   * - overflow_6
+     - global route
+     - 1.655
+     - 0
+     - 0.150
+     - 21
+     - not routed
+     - not measured
+   * - overflow_7
+     - global route
+     - 1.496
+     - 0
+     - 0.150
+     - 9
+     - not routed
+     - not measured
+   * - overflow_8
+     - global route
+     - 1.559
+     - 0
+     - 0.150
+     - 4
+     - not routed
+     - not measured
+   * - overflow_9
+     - global route
+     - 1.545
+     - 0
+     - 0.145
+     - 0
+     - not routed
+     - not measured
+   * - overflow_10
+     - global route
+     - 1.507
+     - 0
+     - 0.142
+     - 9
+     - not routed
+     - not measured
+   * - release_1_0
+     - GDS, whole sign-off under --release
+     - 1.634 (func)
+     - 0
+     - 0.051
+     - 0
+     - 0
+     - 695,765 (sign-off cell area)
 
 The records are Placed timing (first_place to place_margin), Channel mouths
 (place_margin to mouths_both), Placement density (store_builder_rtl to
 test_mode_bound), Four lanes, First sign-off (first_signoff and
-slew_margin) and RTL freeze (mouths_rtl to rtl_freeze). In the runs that
-reached GDS without a sign-off, WNS and hold are the flow's own final report.
+slew_margin), RTL freeze (mouths_rtl to rtl_freeze), Global-route
+overflow (overflow_1 to overflow_10) and Release 1.0 (release_1_0, commit
+d5d2fc6, built from a clean checkout). In the runs that reached GDS without a
+sign-off, WNS and hold are the flow's own final report, and in the runs that
+stopped at global route they are the router's estimates there.
 The cell count of the first synthesis is in First synthesis. The runs up to
 test_mode_bound are at eight lanes, and the rest at four.
