@@ -192,8 +192,8 @@ write.
    * - 0x000
      - VERSION
      - R
-     - 0x0D1D0100
-     - block identity
+     - 0x0D1D0101
+     - block identity, 0x0D1D0100 in release 1.0
    * - 0x001
      - CONTROL
      - RW
@@ -305,8 +305,31 @@ write.
      - kept
      - high half of pattern entry e
 
-Bits not named read 0. Counters wrap at 16 bits. A shadow reads back the value
-last written, zero-extended. The active copies are not readable.
+Bits not named read 0. A counter holds at 0xFFFF once it gets there, until a
+write clears it, so a count of 0xFFFF means 65,535 events or more. A write clears
+a counter, and an event in the cycle of the clear is not counted. A shadow reads
+back the value last written, zero-extended. The active copies are not readable.
+
+Releases
+~~~~~~~~
+
+The register behaviour above is that of release 1.1. Release 1.0 differs in two
+registers only, and the ports, timing and everything else seen at the interfaces
+are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.0
+     - Release 1.1
+   * - VERSION
+     - 0x0D1D0100
+     - 0x0D1D0101
+   * - COUNT_RANGE, COUNT_LATE, COUNT_FULL, COUNT_UNSCORED, COUNT_DOTS_OUT,
+       COUNT_FRAMES
+     - wrap from 0xFFFF to 0
+     - hold at 0xFFFF until a write clears them
 
 Requests that meet
 ------------------
