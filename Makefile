@@ -185,16 +185,20 @@ check-withdrawn: place
 	! grep -l "$(WITHDRAWN)" $(SYNTH_DIR)/$(DESIGN).v $(RESULTS)/1_2_yosys.v $(PLACED_DEF) $(KIT_DIR)/*
 	@echo "no netlist, layout or kit view holds $(WITHDRAWN)"
 
-# whole sign-off of the routed layout, then the proof of the routed netlist against the RTL
-# and the own checks on that netlist
-# The sign-off configuration names the files of the base run. SIGNOFF_FLAGS=--record
-# writes the run's figures to runs/signoff.csv.
+# whole sign-off of each release: release 1.0 from its routed layout, then release 1.1 from
+# the ECO on that layout, each followed by the proof of its routed netlist against its RTL and
+# the own checks on that netlist
+# The sign-off configurations name the files of the base run and of the ECO. SIGNOFF_FLAGS=--record
+# writes the runs' figures to runs/signoff.csv.
 FINAL_DEF = $(RESULTS)/6_final.def
-signoff: gds views
+signoff: gds views eco-views
 	@status=0; \
 	signoff run -j $(NUM_CORES) $(SIGNOFF_FLAGS) signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(RUN) || status=1; \
 	$(MAKE) --no-print-directory -k equiv-routed check-scan check-reset check-latency CHECK_DEF=$(abspath $(FINAL_DEF)) \
 	    NETLIST_STAGE=routed CHECKS=$(BUILD)/checks/$(RUN)_final || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory -k eco-checks eco-prove eco-prove-case eco-saturation-rtl eco-saturation-rtl-case \
+	    eco-saturation-routed eco-saturation-routed-case || status=1; \
 	exit $$status
 
 # views for a top: abstract, Liberty of each corner and plain constraints of each mode,
@@ -397,6 +401,8 @@ check-reset-case: $(LAYOUT_NETLIST)
 	! $(CHECK_ENV) scripts/check_reset.sh $(CHECKS)/cases/output_reset_removed.v \
 	    $(CHECKS)/cases/output_reset_removed > $(CHECKS)/cases/output_reset_removed.txt
 	grep "^FAIL: dot_out_valid is " $(CHECKS)/cases/output_reset_removed.txt
+
+include eco/release_1_1.mk
 
 # reference model and bench scripts
 .PHONY: cases check-cases model-test
