@@ -198,7 +198,7 @@ signoff: gds views eco-views
 	    NETLIST_STAGE=routed CHECKS=$(BUILD)/checks/$(RUN)_final || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory -k eco-checks eco-prove eco-prove-case eco-saturation-rtl eco-saturation-rtl-case \
-	    eco-saturation-routed eco-saturation-routed-case || status=1; \
+	    eco-saturation-routed eco-saturation-routed-case eco-term-mutants eco-term-mutants-case || status=1; \
 	exit $$status
 
 # views for a top: abstract, Liberty of each corner and plain constraints of each mode,

@@ -8,6 +8,7 @@
 # a patch for the layout database.
 
 import argparse
+import fnmatch
 import random
 import re
 import sys
@@ -71,6 +72,35 @@ def leaf_pattern(leaf):
                 block &= generator.getrandbits(PATTERNS)
         pattern = (pattern << PATTERNS) | block
     return pattern
+
+
+EXACT_LEAVES = 20
+SPARSE = 256
+
+
+def truth_table(count):
+    """Values of count variables over all their combinations."""
+    total = 1 << count
+    patterns = []
+    for index in range(count):
+        width = 1 << (index + 1)
+        pattern = ((1 << (1 << index)) - 1) << (1 << index)
+        while width < total:
+            pattern |= pattern << width
+            width *= 2
+        patterns.append(pattern)
+    return patterns, (1 << total) - 1
+
+
+def same_function(old, old_net, new, new_net, functions):
+    """True or False when the two nets are compared over every value of their leaves, None
+    when they have too many leaves for that."""
+    leaves = sorted(old.support(old_net) | new.support(new_net), key=repr)
+    if len(leaves) > EXACT_LEAVES:
+        return None
+    patterns, mask = truth_table(len(leaves))
+    assignment = dict(zip(leaves, patterns))
+    return old.evaluate(old_net, functions, assignment, mask) == new.evaluate(new_net, functions, assignment, mask)
 
 
 def compile_function(text):
@@ -204,6 +234,54 @@ class Netlist:
                 stack.pop()
         return values
 
+    def support(self, net):
+        """The leaves behind a net."""
+        leaves = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            leaf = self.leaf(current)
+            if leaf is not None:
+                leaves.add(leaf)
+                continue
+            name, _ = self.driver[current]
+            cell_type, pins = self.cells[name]
+            stack.extend(n for p, n in pins.items() if p not in self.outputs[cell_type])
+        return leaves
+
+    def evaluate(self, net, functions, assignment, mask):
+        """The value of one net for the given values of its leaves."""
+        values = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                if leaf[0] == "constant":
+                    values[current] = mask if leaf[1].endswith("1") else 0
+                else:
+                    values[current] = assignment[leaf]
+                stack.pop()
+                continue
+            name, pin = self.driver[current]
+            cell_type, pins = self.cells[name]
+            inputs = {p: n for p, n in pins.items() if p not in self.outputs[cell_type]}
+            waiting = [n for n in inputs.values() if n not in values]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            value = {p: values[n] for p, n in inputs.items()}
+            values[current] = eval(functions[(cell_type, pin)], {}, {"value": value}) & mask
+            stack.pop()
+        return values[net]
+
     def cone(self, net, stop=()):
         """The combinational cells behind a net, up to leaves and the nets in stop."""
         cells = []
@@ -234,6 +312,7 @@ def main():
     parser.add_argument("liberty", nargs="+")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--inserted", nargs="*", default=[], help="output ports that only the layout drives")
     arguments = parser.parse_args()
 
     outputs, functions, sequential = read_liberty(arguments.liberty)
@@ -242,6 +321,9 @@ def main():
 
     old_roots = old.roots()
     new_roots = new.roots()
+    for roots in (old_roots, new_roots):
+        for root in [r for r in roots if r[0] == "port" and any(fnmatch.fnmatch(r[1], p) for p in arguments.inserted)]:
+            del roots[root]
     missing = sorted(set(old_roots) - set(new_roots))
     added = sorted(set(new_roots) - set(old_roots))
     if missing or added:
@@ -264,23 +346,39 @@ def main():
         if old_value != new_value:
             changed.append(root)
 
-    # A net of the new cone that carries the same values as a net of the old netlist is
-    # taken from the layout, where the old gate still drives it, and its cone is not copied.
+    # A net of the new cone that carries the same values as a net of the layout is taken from
+    # the layout, and its cone is not copied. A pair with at most EXACT_LEAVES leaves is
+    # compared over all their values. A wider pair is taken only when neither value is rare,
+    # because a rare value, such as one address of a decoder, may be missed by the samples.
     # The equivalence checks of the patched layout prove what this match only samples.
-    old_nets = {}
+    old_nets = defaultdict(list)
     for net, (name, pin) in old.driver.items():
         cell_type = old.cells[name][0]
-        if re.search(r"__(clk)?buf", cell_type) or old.is_leaf_cell(cell_type):
+        if re.search(r"__(clkbuf|clkinv|buf)", cell_type) or old.is_leaf_cell(cell_type):
             continue
         if old_values[net] not in (0, MASK):
-            old_nets.setdefault(old_values[net], (name, pin))
+            old_nets[old_values[net]].append(net)
+    total = PATTERNS * len(BIASES)
     reused = {}
+    checked = {"exact": 0, "sampled": 0, "refused": 0}
     for root in changed:
         for name in new.cone(new_roots[root]):
             cell_type, pins = new.cells[name]
             for pin, net in pins.items():
-                if pin not in outputs[cell_type] and new.leaf(net) is None and new_values[net] in old_nets:
-                    reused[net] = old_nets[new_values[net]]
+                if pin in outputs[cell_type] or new.leaf(net) is not None or net in reused:
+                    continue
+                for candidate in old_nets.get(new_values[net], []):
+                    verdict = same_function(old, candidate, new, net, functions)
+                    ones = bin(new_values[net]).count("1")
+                    if verdict is None and SPARSE <= ones <= total - SPARSE:
+                        checked["sampled"] += 1
+                    elif verdict is not True:
+                        checked["refused"] += 1
+                        continue
+                    else:
+                        checked["exact"] += 1
+                    reused[net] = old.driver[candidate]
+                    break
 
     cells = []
     seen = set()
@@ -340,6 +438,8 @@ def main():
         for cell_type, count in sorted(types.items()):
             handle.write(f"  {cell_type}: {count}\n")
         handle.write(f"leaves: {len(leaves)}, {len(set(reused.values()))} of them nets of the old netlist\n")
+        handle.write(f"nets of the old netlist matched over all leaf values: {checked['exact']}, "
+                     f"on samples alone: {checked['sampled']}, refused: {checked['refused']}\n")
     print(open(arguments.report).read(), end="")
 
 

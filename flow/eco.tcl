@@ -210,13 +210,50 @@ while {[llength $waiting] > 0} {
 source $::env(FLOW_SCRIPTS)/padding.tcl
 detailed_placement -max_displacement {200 40}
 
+# routing of the changed nets
+# Each net whose pins changed loses its wires and gets new ones from the router, which may
+# move neighbouring wires as well. The sign-off goals allow for that.
+proc touched_nets {} {
+    global added pins_lost block
+    set nets [dict create]
+    foreach inst $added {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach name $pins_lost {
+        set net [$block findNet $name]
+        if {$net != "NULL"} {
+            dict set nets $name $net
+        }
+    }
+    return $nets
+}
+
+proc route_again {nets} {
+    global_route -start_incremental
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire != "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+}
+
+route_again [touched_nets]
+
 # The new cones hang on nets that repair sized for their old loads, some of them far from
-# the roots. Repair may buffer those nets and size the new cells, but every cell of the
-# start keeps its master.
-estimate_parasitics -placement
+# the roots. Repair on the global routes may buffer those nets and size the new cells, but
+# every cell of the start keeps its master.
+estimate_parasitics -global_routing
 set_dont_touch [get_cells *]
 unset_dont_touch [get_cells -quiet [lmap inst $added {$inst getName}]]
 set before [llength [$block getInsts]]
+global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -sequence "size,buffer" -skip_last_gasp -skip_gate_cloning -skip_pin_swap
 foreach inst [$block getInsts] {
@@ -226,8 +263,10 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added by repair"
 detailed_placement -max_displacement {200 40}
+global_route -end_incremental
 unset_dont_touch [get_cells *]
 check_placement -verbose
+route_again [touched_nets]
 
 foreach entry $held {
     lassign $entry inst status
@@ -266,39 +305,13 @@ filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# routing
-# Each net whose pins changed loses its wires and gets new ones from the router, which may
-# move neighbouring wires as well. The sign-off goals allow for that.
-set reroute [dict create]
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set reroute [$net getName] $net
-        }
-    }
-}
-foreach name $pins_lost {
-    set net [$block findNet $name]
-    if {$net != "NULL"} {
-        dict set reroute $name $net
-    }
-}
-puts "eco: [dict size $reroute] nets to route"
+set reroute [touched_nets]
+puts "eco: [dict size $reroute] nets routed again"
 set channel [open $report_dir/eco_nets.txt w]
 foreach name [lsort [dict keys $reroute]] {
     puts $channel $name
 }
 close $channel
-
-global_route -start_incremental
-dict for {name net} $reroute {
-    set wire [$net getWire]
-    if {$wire != "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental
 
 estimate_parasitics -global_routing
 set channel [open $report_dir/eco_timing.rpt w]
