@@ -37,5 +37,16 @@ step latency make --no-print-directory check-latency RUN="$run"
 step scan-bad-input make --no-print-directory check-scan-case RUN="$run"
 step reset-bad-input make --no-print-directory check-reset-case RUN="$run"
 
+# release 1.1 from its patched copy: model, bench, proof and the full count on the RTL
+step eco-source make --no-print-directory eco-source
+step eco-model python3 -m unittest discover -s build/flow/release_1_1/source/model
+step eco-bench signoff run -j 8 signoff/dot_id_decoder_1_1.toml --only lock,design,bench --out build/signoff/release_1_1_bench
+step eco-proof make --no-print-directory eco-prove
+step eco-proof-bad-input make --no-print-directory eco-prove-case
+step eco-saturation make --no-print-directory eco-saturation-rtl
+step eco-saturation-bad-input make --no-print-directory eco-saturation-rtl-case
+step eco-term-mutants make --no-print-directory eco-term-mutants
+step eco-term-mutants-bad-input make --no-print-directory eco-term-mutants-case
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
