@@ -422,3 +422,67 @@ with no flow run for it.
        rate, L at each corner, the pins by edge, the footprint, the supply
        pins and IR drop, and the chains.
      - release run; integration notes
+
+Release 1.1 findings
+--------------------
+
+A review of the plan for release 1.1, in which the event counters hold at 0xFFFF
+and the change reaches the routed layout of release 1.0 as a functional ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Saturation takes 65,536 events, at least 65,536 core cycles of dot
+       traffic, while the bench holds at most 65,536 script words and all runs
+       together must stay under 40 s, since gate simulation and mutants repeat
+       them. A bench run cannot show the hold.
+     - high
+     - The bench gains the short run ``test=counters`` (VERSION, a clear met
+       by a dot_out beat in its own cycle, a fresh count). The hold is proved
+       on cfg_regs by k-induction, and an own check counts COUNT_RANGE past
+       65,536 events on the patched RTL and the routed netlist of 1.1. Mutants
+       of the new term that only a full count shows are listed with the check
+       that catches them.
+     - ``test=counters``; ``make eco-prove`` and ``eco-prove-case``;
+       ``make eco-saturation-rtl``, ``eco-saturation-routed`` and their
+       ``-case`` targets on 1.0 (run record Release 1.1 ECO)
+   * - E2
+     - Goals set from the patch alone fail: the router moves neighbouring
+       wires and clock trunks on a routed database, and rerouted nets may need
+       diodes.
+     - high
+     - Only the nets whose pins changed lose their wires, but the router may
+       move others. The goals on cells_added, cells_removed and
+       nets_rerouted allow for repair buffers, fill cells and moved
+       neighbours, with the reason written beside them in the sign-off
+       configuration of 1.1, and were set before the ECO stage of the release
+       run.
+     - sign-off frozen and goals of 1.1 (run record Release 1.1 ECO)
+   * - E3
+     - Copying the fan-in cones of the registers' D pins misses the change:
+       the counters' D logic is unchanged, only their clock gates' enables
+       change, so the counters would still wrap and equiv would fail.
+     - medium
+     - The roots are the D, reset and set pins of the flip-flops, the enable
+       pins of the clock gates, the macros' inputs and the output ports. The
+       change shows at the six gate enables and at hold_read_data[0] (VERSION
+       bit 0). A cone lands on a scan flip-flop's functional pins only, never
+       on SCD or SCE.
+     - sign-off equiv and rtl of 1.1; ``make eco-equiv-routed``;
+       ``make eco-saturation-routed``
+   * - E4
+     - One hand-off folder for all releases: building the views of 1.1 would
+       overwrite those of 1.0, and the rebuilt check of 1.0 would read them.
+     - medium
+     - Release 1.1 builds under build/flow/release_1_1 and
+       build/handoff_1_1, and commits its views in handoff/1.1, with its own
+       [[rebuilt]] list. ``make signoff`` signs off both releases.
+     - release run of both configurations from one clean checkout (run record
+       Release 1.1)

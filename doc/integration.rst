@@ -33,6 +33,43 @@ view are estimates.
        up to 0.11 ns on long port paths, while the views rest on the
        per-corner extraction that sign-off uses (open, see README)
 
+Release 1.1
+-----------
+
+Release 1.1 is the layout of release 1.0 with a functional ECO: the six event
+counters hold at 0xFFFF until a write clears them, and VERSION reads
+0x0D1D0101 (Dot-ID decoder interface, Releases). Nothing else changes at the
+ports or registers, and the boot sequence, latency, throughput and test are
+those of 1.0. ``make eco-views`` writes the views of 1.1 into build/handoff_1_1
+and ``make eco-handoff`` adds the stream, the netlist and the parasitics of
+each corner, then reads the views back as below against the sign-off of 1.1.
+The abstract and Liberty views of 1.1 are committed in handoff/1.1 (``make
+eco-handoff-update``), beside those of 1.0 in handoff/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - 1.1 against 1.0
+   * - dot_id_decoder.lef
+     - the same 199 pins with the same shapes, and the same obstructions; only
+       the first line, which names the release, differs
+   * - Liberty views
+     - the same arcs; the rerouted nets and the moved neighbouring wires shift
+       table values by at most 27 ps at ss_100C_1v60 and 8 ps at ff_n40C_1v95,
+       the most on the clock-to-output of scan_out[3]
+   * - plain constraints
+     - the insertion delay L of core_clk is 3.343 ns at ss_100C_1v60 and
+       1.237 ns at ff_n40C_1v95, 5 ps and 1 ps later than in 1.0, because the
+       router moved clock wires beside the rerouted nets; the cells and sinks
+       of the clock tree are those of 1.0
+   * - dot_id_decoder_max.spef, dot_id_decoder_min.spef
+     - parasitics of the routed layout at the two extremes of the kit's
+       extraction rules, which the timing views and sign-off rest on; 1.0
+       handed over the layout tool's single extraction (6_final.spef) instead
+   * - 6_final.gds, 6_final.v
+     - stream and netlist of the ECO layout
+
 Boot sequence
 -------------
 

@@ -193,6 +193,52 @@ nothing at the ports for any input sequence in functional mode.
 store takes the next frame without waiting for the last one to retire, and
 expects it to fail.
 
+Release 1.1
+-----------
+
+Release 1.1 holds the event counters at 0xFFFF and reads VERSION as
+0x0D1D0101 (Dot-ID decoder interface, Releases). Its RTL, model and bench are
+the patch in eco/, which ``make eco-source`` applies to a copy of the tree in
+build/flow/release_1_1/source, where the model writes the copy's scripts. The
+copy's bench differs from the one above in three ways:
+
+* it reads ``<name>.mem`` from the folder given by ``+cases=DIR`` (DIR ends in
+  '/', default ``tests/cases/``), because sign-off runs every bench from the
+  project's root;
+* it can hold dot_out_ready low, and can make a register write meet one
+  dot_out beat in a chosen core_clk cycle;
+* it has an eleventh run, ``test=counters``: VERSION, then COUNT_DOTS_OUT
+  cleared while beats wait at dot_out, with one beat taken in the core_clk
+  cycle of the clear (not counted, the counter goes from 8 to 0), one a cycle
+  before it (counted, then cleared) and one a cycle after it (counted), and
+  last the fresh count once the held beats leave.
+
+Four scripts of 1.0 read VERSION and differ only in the value they expect. The
+eleven runs take about 8 s together in the RTL simulator.
+
+Saturation takes 65,535 events, which no bench run reaches within its time, so
+three own checks cover it:
+
+* ``make eco-prove`` proves by k-induction on cfg_regs alone, with every input
+  free and the clock gates modelled as latches, that a counter at 0xFFFF stays
+  there until a write clears it, that a clear gives 0 even with an event in its
+  cycle, and that otherwise a counter goes up by exactly one for each event or
+  holds. ``make eco-prove-case`` runs it on the RTL of 1.0, where the induction
+  step fails on the hold.
+* ``make eco-saturation-rtl`` and ``eco-saturation-routed`` run
+  tb/saturation_tb.sv on the RTL and on the routed netlist of 1.1. COEF_C at its
+  most negative puts every dot out of range, so COUNT_RANGE counts one event a
+  cycle. The count must read 0xFFDC after 65,500 dots, 0xFFFF after 65,600, 0
+  after a clear and 1,000 after 1,000 more dots. The ``-case`` targets run it on
+  the RTL and the routed netlist of 1.0, which read 0x0040 after 65,600.
+* ``make eco-term-mutants`` plants five mutants of the hold term in copies of
+  the patched RTL and runs ``test=counters``, the proof and the full count on
+  each. Only the mutant that stops the counters entirely fails the bench run.
+  counter_held stuck at 0, ~counter_held stuck at 1, and bit 15 or bit 0 left
+  out of the reduction pass it and fail both the proof and the full count.
+  ``make eco-term-mutants-case`` shows the check failing on a copy with the
+  counters of 1.0.
+
 Known weaknesses
 ----------------
 
@@ -206,6 +252,20 @@ Known weaknesses
   change of RTL latency can take their effect away without failing them. The
   read held through a core reset, for one, drops cfg_req 12 reg_clk cycles
   after the release, and a slower repeat of the read would fall after it.
+* test=counters (release 1.1) places its beat in the clear's cycle by a fixed
+  distance from the rise of cfg_req, 8 falling core_clk edges: two reg_clk
+  edges in cfg_port, two synchronizer stages and access_valid, at 12.5 and
+  50 ns with reg_clk 17.3 ns late. From the ports a clear that counts its own
+  cycle's event looks like a clear one cycle earlier, so the run rests on that
+  latency. The beats one cycle either side make a change of it fail the run
+  rather than pass unseen.
+* The full count of release 1.1 drives COUNT_RANGE alone. The other five
+  counters rest on the proof, which takes cfg_regs alone and so does not check
+  how their event pulses are wired at the top, and on test=counters, which
+  clears COUNT_DOTS_OUT only. Neither the full count nor a bench run resets a
+  domain while a counter is held.
+* On the RTL of 1.0 the proof fails in the induction step, not with a trace
+  from reset, because 65,535 events are beyond a bounded search.
 * cfg_rdata is not checked while cfg_ack is low, where the interface leaves it
   undefined.
 * The dot latency figures rest on the model's placement of each dot in a
