@@ -18,6 +18,11 @@ dot_id_decoder,setup_slack_ns,1.63352
 dot_id_decoder,synth_cells,40753
 dot_id_decoder,timed_endpoints,58275
 dot_id_decoder,wire_length_um,3.94293e+06
+dot_id_decoder-release_1_1,bench_dot_latency_max,1217
+dot_id_decoder-release_1_1,bench_dot_latency_min,345
+dot_id_decoder-release_1_1,bench_score_cycles_per_dot,4
+dot_id_decoder-release_1_1,bench_score_lanes,4
+dot_id_decoder-release_1_1,bench_score_latency,9
 dot_id_decoder-release_1_1,cell_area_um2,696495
 dot_id_decoder-release_1_1,core_area_um2,6.30734e+06
 dot_id_decoder-release_1_1,die_area_um2,6.36029e+06
@@ -27,6 +32,7 @@ dot_id_decoder-release_1_1,hold_slack_ns,0.050125
 dot_id_decoder-release_1_1,max_delays_ns,102.5
 dot_id_decoder-release_1_1,period_ns,12.5
 dot_id_decoder-release_1_1,power_mw,131.89
+dot_id_decoder-release_1_1,score_throughput,16
 dot_id_decoder-release_1_1,setup_slack_ns,1.63742
 dot_id_decoder-release_1_1,synth_cells,40791
 dot_id_decoder-release_1_1,timed_endpoints,58275
