@@ -55,9 +55,10 @@ eco-handoff-update``), beside those of 1.0 in handoff/.
      - the same 199 pins with the same shapes, and the same obstructions; only
        the first line, which names the release, differs
    * - Liberty views
-     - the same arcs; the rerouted nets and the moved neighbouring wires shift
-       table values by at most 27 ps at ss_100C_1v60 and 8 ps at ff_n40C_1v95,
-       the most on the clock-to-output of scan_out[3]
+     - the same 376 arcs; the rerouted nets and the moved neighbouring wires
+       shift table values by at most 27 ps at ss_100C_1v60 and 8 ps at
+       ff_n40C_1v95, the most on the clock-to-output of scan_out[3] (the
+       committed views of both releases compared table by table)
    * - plain constraints
      - the insertion delay L of core_clk is 3.343 ns at ss_100C_1v60 and
        1.237 ns at ff_n40C_1v95, 5 ps and 1 ps later than in 1.0, because the
@@ -69,6 +70,10 @@ eco-handoff-update``), beside those of 1.0 in handoff/.
        handed over the layout tool's single extraction (6_final.spef) instead
    * - 6_final.gds, 6_final.v
      - stream and netlist of the ECO layout
+
+On the views of 1.1 the read-back check passes as on those of 1.0: the 199
+pins match the layout, and the 24 slack comparisons agree with the sign-off
+of 1.1 within 9 ps (run record Release 1.1, Hand-off read-back).
 
 Boot sequence
 -------------

@@ -69,6 +69,9 @@ pins changed lose their wires and are routed again.
 Goals and frozen figures
 ------------------------
 
+Figures of the release run of commit 62a245c (run record Release 1.1), equal
+to those of the trial sign-off of the same layout.
+
 The goals of the sign-off configuration of 1.1 were written after the first
 trial of the ECO stage (below) and before the corrected stage ran: at most 300
 cells added (the patch of 63 to 70 cells and the repair of the nets it loads),
@@ -162,3 +165,42 @@ The routed netlist of the corrected stage is proved equal to the patched RTL
 (``make eco-equiv-routed``: EQUIVALENT, with scan_en held at 0), and its
 workload gives the latencies of 1.0 (score latency 9, dot latency 345 to
 1,217 cycles).
+
+Before and after
+----------------
+
+Sign-off's figures of the release run of commit 62a245c; IR drop and power
+rest on the SRAMs' typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup slack, func, ss_100C_1v60
+     - +1.634 ns
+     - +1.637 ns
+   * - Hold slack, ff_n40C_1v95
+     - +0.051 ns
+     - +0.050 ns
+   * - Static IR drop, VDD (estimate)
+     - 0.52% (9.39 mV)
+     - 0.52% (9.39 mV)
+   * - Power (estimate)
+     - 131.87 mW
+     - 131.89 mW
+   * - Cell area
+     - 695,765 um2
+     - 696,495 um2
+
+Run time
+--------
+
+In the release build the ECO path took 97 s up to the routed database: 3 s
+for the patched copy, 66 s for synthesis, 10 s for the cone comparison and
+18 s for the ECO stage. Rebuilding 1.0 up to its routed database took 255 s,
+of which 172 s were floorplan, placement, clock tree and routing. Both then
+run the same fill, final report and stream stages (75 and 85 s) and views
+(76 and 85 s).
+

@@ -214,13 +214,41 @@ SRAMs rest on their typical view and are estimates.
      - 0
      - 0
      - 695,765 (sign-off cell area)
+   * - eco_names
+     - ECO of 1.1, GDS, trial sign-off without drc
+     - 1.559 (flow)
+     - 0
+     - 0.072 (flow)
+     - 0
+     - not run
+     - not measured
+   * - eco_1_1
+     - ECO of 1.1, GDS, whole sign-off
+     - 1.637 (func)
+     - 0
+     - 0.050
+     - 0
+     - 0
+     - 696,495 (sign-off cell area)
+   * - release_1_1
+     - both releases, GDS, whole sign-off under --release
+     - 1.634 (1.0), 1.637 (1.1)
+     - 0
+     - 0.051 (1.0), 0.050 (1.1)
+     - 0
+     - 0 and 0
+     - 695,765 (1.0), 696,495 (1.1)
 
 The records are Placed timing (first_place to place_margin), Channel mouths
 (place_margin to mouths_both), Placement density (store_builder_rtl to
 test_mode_bound), Four lanes, First sign-off (first_signoff and
 slew_margin), RTL freeze (mouths_rtl to rtl_freeze), Global-route
-overflow (overflow_1 to overflow_10) and Release 1.0 (release_1_0, commit
-d5d2fc6, built from a clean checkout). In the runs that reached GDS without a
+overflow (overflow_1 to overflow_10), Release 1.0 (release_1_0, commit
+d5d2fc6, built from a clean checkout), Release 1.1 ECO (eco_names, the trial
+whose patch reused nets by their synthesized names, and eco_1_1, the corrected
+stage) and Release 1.1 (release_1_1, commit 62a245c, both releases from one
+clean checkout). The ECO runs do not route globally from scratch; their
+overflow is that of the layout of 1.0 that they start from. In the runs that reached GDS without a
 sign-off, WNS and hold are the flow's own final report, and in the runs that
 stopped at global route they are the router's estimates there.
 The cell count of the first synthesis is in First synthesis. The runs up to
