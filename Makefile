@@ -427,3 +427,4 @@ prove-lookup-clear-case:
 	    > $(BUILD)/formal/lookup_clear_case.txt
 	grep "failed assertion" $(BUILD)/formal/lookup_clear_case.txt
 	grep "^FAIL: the proof on store_takes_early" $(BUILD)/formal/lookup_clear_case.txt
+include x8/release_2_0.mk
