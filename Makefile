@@ -185,13 +185,13 @@ check-withdrawn: place
 	! grep -l "$(WITHDRAWN)" $(SYNTH_DIR)/$(DESIGN).v $(RESULTS)/1_2_yosys.v $(PLACED_DEF) $(KIT_DIR)/*
 	@echo "no netlist, layout or kit view holds $(WITHDRAWN)"
 
-# whole sign-off of each release: release 1.0 from its routed layout, then release 1.1 from
-# the ECO on that layout, each followed by the proof of its routed netlist against its RTL and
-# the own checks on that netlist
-# The sign-off configurations name the files of the base run and of the ECO. SIGNOFF_FLAGS=--record
-# writes the runs' figures to runs/signoff.csv.
+# whole sign-off of each release: release 1.0 from its routed layout, release 1.1 from the
+# ECO on that layout, and release 2.0 from its own layout, each followed by the proof of its
+# routed netlist against its RTL and the own checks on that netlist
+# The sign-off configurations name the files of the base run, of the ECO and of the eight-lane
+# build. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 FINAL_DEF = $(RESULTS)/6_final.def
-signoff: gds views eco-views
+signoff: gds views eco-views x8-views
 	@status=0; \
 	signoff run -j $(NUM_CORES) $(SIGNOFF_FLAGS) signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(RUN) || status=1; \
 	$(MAKE) --no-print-directory -k equiv-routed check-scan check-reset check-latency CHECK_DEF=$(abspath $(FINAL_DEF)) \
@@ -199,6 +199,8 @@ signoff: gds views eco-views
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory -k eco-checks eco-prove eco-prove-case eco-saturation-rtl eco-saturation-rtl-case \
 	    eco-saturation-routed eco-saturation-routed-case eco-term-mutants eco-term-mutants-case || status=1; \
+	$(MAKE) --no-print-directory x8-signoff || status=1; \
+	$(MAKE) --no-print-directory -k x8-checks x8-rate x8-rate-case x8-pins x8-pins-case || status=1; \
 	exit $$status
 
 # views for a top: abstract, Liberty of each corner and plain constraints of each mode,

@@ -5,7 +5,7 @@ X8_DIR = $(BUILD)/x8
 X8_SOURCE = $(X8_DIR)/source
 X8_PATCH = x8/release_2_0.patch
 X8_DESIGN = $(X8_DIR)/design.json
-X8_TREE = Makefile design.json rtl model tb tests flow constraints scripts tools eco x8
+X8_TREE = Makefile design.json rtl model tb tests flow constraints scripts tools eco x8 handoff/dot_id_decoder.lef
 X8_SOURCE_INPUTS = $(X8_TREE) $(ECO_PATCH)
 
 # the layout's build folder, named from inside the copy
@@ -19,7 +19,7 @@ X8_RESULTS = $(X8_WORK)/flow/$(X8_RUN)/results/sky130hd/$(DESIGN)/base
 # sign-off writes where the copy's hand-off check reads it
 X8_SIGNOFF = $(X8_WORK)/signoff/$(X8_RUN)
 
-.PHONY: x8-source do-x8-source x8-signoff x8-checks x8-handoff x8-handoff-update x8-picture
+.PHONY: x8-source do-x8-source x8-signoff x8-checks x8-handoff x8-handoff-update x8-picture x8-function x8-early x8-rate x8-rate-case x8-rate-frames x8-pins x8-pins-case x8-routed-picture
 
 x8-source:
 	@$(STAGE) $(X8_DIR)/stamps/source.sum $(X8_DESIGN) $(X8_SOURCE_INPUTS) eco/design_json.py \
@@ -42,6 +42,44 @@ x8-checks: x8-gds
 	$(X8_MAKE) -k equiv-routed check-scan check-reset check-latency check-floorplan \
 	    CHECK_DEF=$(abspath $(X8_RESULTS)/6_final.def) NETLIST_STAGE=routed CHECKS=$(X8_BUILD)/checks/$(X8_RUN)_final
 
+# the bench, coverage and mutants of 2.0 on its RTL, and its constraints and taps on the placed DEF
+x8-function: x8-source
+	signoff run -j $(NUM_CORES) signoff/$(DESIGN)_x8.toml --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff/$(X8_RUN)_function
+
+x8-early: x8-place
+	signoff run -j $(NUM_CORES) signoff/$(DESIGN)_x8.toml --early $(X8_RESULTS)/3_place.def \
+	    --out $(BUILD)/signoff/$(X8_RUN)_early
+
+# the sustained workload on the RTL of 2.0, at most 2.0 cycles a dot; the check must fail on
+# a copy with the builder of 1.x, which idles scoring on that workload
+X8_CHECKS = $(BUILD)/checks/$(X8_RUN)
+x8-rate: x8-source
+	$(CHECK_ENV) scripts/check_rate.sh $(X8_SOURCE) $(X8_CHECKS)/rate
+
+x8-rate-case: x8-source
+	rm -rf $(X8_CHECKS)/rate_case && mkdir -p $(X8_CHECKS)/rate_case
+	cp -r $(X8_SOURCE) $(X8_CHECKS)/rate_case/source
+	cp rtl/constellation_builder.sv $(X8_CHECKS)/rate_case/source/rtl/
+	! $(CHECK_ENV) scripts/check_rate.sh $(X8_CHECKS)/rate_case/source $(X8_CHECKS)/rate_case/run \
+	    > $(X8_CHECKS)/rate_case/check.txt
+	cat $(X8_CHECKS)/rate_case/check.txt
+	grep "^FAIL: workload of .* scores a dot every [0-9.]* cycles, above 2.0$$" $(X8_CHECKS)/rate_case/check.txt
+
+# the rate on other frames drawn under the workload's rules, a figure for each seed; it fails
+# only where a frame cannot be run
+RATE_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12
+x8-rate-frames: x8-source
+	@rm -rf $(X8_CHECKS)/rate_frames && mkdir -p $(X8_CHECKS)/rate_frames
+	@status=0; for seed in $(RATE_SEEDS); do \
+	    frame=$(X8_CHECKS)/rate_frames/seed_$$seed; \
+	    python3 $(X8_SOURCE)/model/make_cases.py --workload-seed $$seed --out $$frame/cases > $$frame.txt || status=1; \
+	    $(CHECK_ENV) scripts/check_rate.sh $(X8_SOURCE) $$frame/run $$frame/cases >> $$frame.txt; \
+	    grep -q "^ok: \|above 2.0$$" $$frame.txt || status=1; \
+	    echo "seed $$seed: $$(sed -n 's/.*scores a dot every \([0-9.]*\) cycles.*/\1/p' $$frame.txt) cycles a dot," \
+	        "$$(sed -n 's/^workload: \([0-9]* rows, [0-9]* dots\).*/\1/p' $$frame.txt)"; \
+	done; exit $$status
+
 # the views with stream, netlist and the parasitics of each corner, read back against the
 # sign-off of 2.0
 x8-handoff: x8-views
@@ -50,6 +88,18 @@ x8-handoff: x8-views
 	cp $(X8_WORK)/flow/$(X8_RUN)/objects/handoff/min.spef $(X8_WORK)/handoff/$(DESIGN)_min.spef
 	ls -l $(X8_WORK)/handoff
 	$(X8_MAKE) check-handoff
+
+# the abstract of 2.0 has the pins of 1.0; the check must fail on a copy with one pin moved
+x8-pins: x8-views
+	python3 scripts/compare_pins.py $(X8_WORK)/handoff/$(DESIGN).lef handoff/$(DESIGN).lef
+
+x8-pins-case: x8-views
+	mkdir -p $(X8_CHECKS)/pins_case
+	sed '/^  PIN dot_in_valid$$/,/^  END dot_in_valid$$/s/RECT  0 \([0-9.]*\) /RECT  2 \1 /' \
+	    $(X8_WORK)/handoff/$(DESIGN).lef > $(X8_CHECKS)/pins_case/$(DESIGN).lef
+	! python3 scripts/compare_pins.py $(X8_CHECKS)/pins_case/$(DESIGN).lef handoff/$(DESIGN).lef \
+	    > $(X8_CHECKS)/pins_case/check.txt
+	grep "^FAIL: pin dot_in_valid: " $(X8_CHECKS)/pins_case/check.txt
 
 # the committed views of 2.0, which its sign-off compares with the views just built
 x8-handoff-update: x8-views
@@ -73,6 +123,11 @@ x8-picture: x8-congestion place
 	$(call congestion_picture,$(X8_RESULTS)/3_place.def,$(X8_LEFS),runs/$(RECORD)/congestion.png)
 	$(call congestion_picture,$(PLACED_DEF),$(LAYOUT_LEFS),runs/$(RECORD)/congestion_1_0.png)
 	rm -f runs/$(RECORD)/*.log
+
+x8-routed-picture: x8-route
+	mkdir -p runs/$(RECORD)
+	LAYOUT_LEFS="$(X8_LEFS)" LAYOUT_DEF=$(X8_RESULTS)/5_route.def PICTURE=runs/$(RECORD)/routed.png \
+	    PICTURE_RESOLUTION=3.2 PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
 
 # any target of the tree's Makefile, run in the copy: make x8-place, x8-congestion, x8-gds, ...
 x8-%: x8-source
