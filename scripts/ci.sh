@@ -48,5 +48,17 @@ step eco-saturation-bad-input make --no-print-directory eco-saturation-rtl-case
 step eco-term-mutants make --no-print-directory eco-term-mutants
 step eco-term-mutants-bad-input make --no-print-directory eco-term-mutants-case
 
+# release 2.0 from its patched copy: model, bench, and the flow through placement
+step x8-source make --no-print-directory x8-source
+step x8-model python3 -m unittest discover -s build/x8/source/model
+step x8-model-cases python3 build/x8/source/model/make_cases.py --check
+step x8-bench signoff run -j 8 signoff/dot_id_decoder_x8.toml --only lock,design,bench --out build/signoff/x8_bench
+step x8-flow make --no-print-directory x8-place
+step x8-flow-constraints make --no-print-directory x8-check-flow
+step x8-equivalence make --no-print-directory x8-equiv
+step x8-early make --no-print-directory x8-early
+step x8-floorplan make --no-print-directory x8-check-floorplan
+step x8-scan make --no-print-directory x8-check-scan
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
