@@ -486,3 +486,53 @@ and the change reaches the routed layout of release 1.0 as a functional ECO.
        [[rebuilt]] list. ``make signoff`` signs off both releases.
      - release run of both configurations from one clean checkout (run record
        Release 1.1)
+
+Release 2.0 findings
+--------------------
+
+A review of the plan for release 2.0, the eight-lane grade laid out anew in
+the footprint of 1.x, by reading the plan, the specification, the RTL of the
+builder, issue and merge, the floorplan and the run records of 1.x.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - Nine equal chains of about 1,600 flip-flops would put some 1,500
+       core_clk flip-flops on the chain of reg_clk (87 flip-flops in 1.x), so
+       that chain would cross domains and go untimed in shift.
+     - high
+     - The stitch keeps one chain per domain: eight core_clk chains of about
+       1,790 flip-flops and the reg_clk chain of 1.x, on the same scan ports.
+     - scan shift through every chain on the routed netlist of 2.0
+       (``make x8-checks``); sign-off crossings and structure of 2.0
+   * - X2
+     - The footprint leaves no channel height to give, the south port-1
+       lanes land in the south-west region that the builder already crowds,
+       and the only eight-lane trial on record overflowed by 1,343 tracks.
+     - high
+     - The first layout step is an eight-lane trial to global route in the
+       footprint, judged on overflow and the congestion map against 1.x, and
+       each further floorplan is chosen from the map. Trial 1 (the floorplan
+       of 1.x) ended the flow's global route 2 tracks over, with free tracks
+       on every edge; trial 2 (regions for the port-1 lanes) ended 23 over
+       with 5% more wire and was dropped.
+     - run records Eight-lane trial 1 and trial 2; sign-off routing,
+       placement and goals of 2.0
+   * - X3
+     - The builder emits a dot every 2 cycles, the eight-lane scoring rate,
+       and loads row r + 2 only while row r is emitted, so a full row two rows
+       after a sparse one idles scoring. A workload of full rows hides it.
+     - high
+     - The builder of 2.0 holds a fifth row buffer and loads rows back to
+       back, and the sustained workload has rows of mixed density with full
+       rows after sparse ones, so that the rate includes the row loads.
+     - sign-off goal bench_score_cycles_per_dot of 2.0 (1.992);
+       ``make x8-rate``, and ``make x8-rate-case``, in which the builder of
+       1.x scores a dot every 2.185 cycles on the same workload

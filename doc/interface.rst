@@ -313,9 +313,11 @@ back the value last written, zero-extended. The active copies are not readable.
 Releases
 ~~~~~~~~
 
-The register behaviour above is that of release 1.1. Release 1.0 differs in two
-registers only, and the ports, timing and everything else seen at the interfaces
-are the same in both.
+The register behaviour above is that of releases 1.1 and 2.0. Release 1.0
+differs in two registers only. Release 2.0, the eight-lane grade, scores a dot
+every 2 cycles where 1.x takes 4, so dots pass through the band sooner, and
+VERSION tells the grades apart. The ports, port timing, register map and every
+other register are the same in all three.
 
 .. list-table::
    :header-rows: 1
@@ -323,13 +325,20 @@ are the same in both.
    * - Register
      - Release 1.0
      - Release 1.1
+     - Release 2.0
    * - VERSION
      - 0x0D1D0100
      - 0x0D1D0101
+     - 0x0D1D0200
    * - COUNT_RANGE, COUNT_LATE, COUNT_FULL, COUNT_UNSCORED, COUNT_DOTS_OUT,
        COUNT_FRAMES
      - wrap from 0xFFFF to 0
      - hold at 0xFFFF until a write clears them
+     - as 1.1
+   * - SCORE_LATENCY, with no table write during scoring
+     - 9 cycles (four lanes)
+     - as 1.0
+     - 8 cycles (eight lanes)
 
 Requests that meet
 ------------------

@@ -110,7 +110,8 @@ A dot is scored every 16/SCORE_LANES cycles. The value is set from the cell
 counts of the first synthesis: 43,589 cells at 8 lanes and 41,369 at 4, so
 SCORE_LANES is 4, the count nearer the 38,000 cells of the requirements (run
 record First synthesis). A dot is then scored every 4 cycles, and its top two
-candidates are registered at edge 9.
+candidates are registered at edge 9. Release 2.0 is the grade with eight lanes
+(`Release 2.0`_).
 
 The front end (ingress, rectifier, binner) runs at one dot per cycle, faster
 than scoring, so the band fills during a frame and the store holds the input.
@@ -725,3 +726,55 @@ Timing budgets
 
 The SRAMs have a typical view only, so every figure that rests on them is an
 estimate.
+
+Release 2.0
+-----------
+
+Release 2.0 is the eight-lane grade: the function of release 1.1 with
+SCORE_LANES = 8 and VERSION 0x0D1D0200, in the footprint of 1.x. Both ports of
+every pattern bank feed a lane, a dot is scored every 2 cycles, and its top
+two candidates are registered at edge 8 (`Issue and lanes`_). Everything else
+seen at the ports and registers is that of release 1.1. The derivative's
+source is the tree of release 1.0 with the patch of 1.1 and the patch
+``x8/release_2_0.patch``, applied to a copy by ``make x8-source``.
+
+At two cycles a dot, scoring needs a new constellation every second cycle,
+which is the builder's own emission rate. The four row buffers of 1.x load row
+r + 2 only while row r is emitted, so a full row two rows after a sparse one
+kept scoring waiting (run record Eight-lane RTL freeze). The builder of 2.0
+holds five row buffers (load, ahead, next, current and previous). A finished
+row passes from the load buffer to the ahead buffer at the edge of its last
+insertion, once the ahead buffer is free, and moves on to the next, current
+and previous buffers as emission advances, so every neighbour search still
+reads fixed registers. The next row is requested in the cycle after the last
+beat of a row is taken, and the store holds that row's first beats while the
+load buffer still holds a finished row. Loads therefore run back to back while
+a buffer is free, and row r + 3 is loaded while row r is emitted. Row r is
+emitted once row r + 1 is loaded (row 31 once it is loaded itself), at one dot
+every 2 cycles.
+
+For the access schedule, a row of n occupied cells is read on port 1 in n + 5
+cycles from its grant, and in up to 2n + 5 cycles while egress reads the same
+macro and port 0 carries writes. Back to back, a row takes n + 6 cycles and
+an empty row 2. The load of row q + 3 runs while rows q and q + 1 are
+emitted, so it is hidden when n(q + 3) + 6 is at most
+2 (max(1, n(q)) + max(1, n(q + 1))). A full row is then hidden behind 19 dots
+in the two rows before it, where the builder of 1.x needed 20 dots in the one
+row two before it. A row is granted only when it is closed and inside the
+band, so no write meets its addresses.
+
+The rate of one dot every 2 cycles holds while the band, relaxation and the
+builder keep up, and three cases are known in which they do not:
+
+* A full row followed by two light rows holds scoring while relaxation, whose
+  window holds three rows, finishes the full row (about 37 cycles for two
+  empty rows).
+* Rows close late when the band of eight rows is full, and the builder can
+  only load a row once it is closed.
+* Two rows with fewer than 19 dots together, two rows before a full one,
+  stall the builder itself.
+
+The sustained workload of 2.0 (test=workload) has rows of mixed density with
+full rows after sparse ones, and no sequence of the first kind (Dot-ID decoder
+verification, Release 2.0).
+

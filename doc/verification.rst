@@ -239,6 +239,56 @@ three own checks cover it:
   ``make eco-term-mutants-case`` shows the check failing on a copy with the
   counters of 1.0.
 
+Release 2.0
+-----------
+
+Release 2.0 scores with eight lanes and reads VERSION as 0x0D1D0200. Its RTL
+and model are the patch ``x8/release_2_0.patch``, which ``make x8-source``
+applies after the patch of 1.1 to a copy of the tree in build/x8/source, where
+the model writes the copy's scripts. The bench is that of 1.1, unchanged. The
+model counts eight lanes (SCORE_LANES), and five scripts of 1.1 differ only in
+the VERSION they expect.
+
+The sustained workload of 2.0 (``test=workload``) is one frame of 24 rows and
+542 dots, with the row counts drawn from seed 2020:
+
+    0 7 22 10 32 17 26 21 32 32 10 32 32 23 31 8 32 32 8 32 32 7 32 32
+
+Each row is full with a chance of 0.4, sparse (6 to 12 dots) with 0.3, between
+13 and 31 dots with 0.2 and nearly empty (0 to 3) with 0.1. The measure runs
+from the first dot of row 4 to the first dot of row 20, 400 dots between two
+full rows, so the egress delay of a row's first dot, which grows with the
+row's count, is the same at both ends. The sparse rows 10, 15 and 18 are
+followed by full rows right after them and two rows on, inside the window.
+A row is drawn again when relaxation, whose window holds three rows, would
+hold scoring even with full rows after it (a row's slot frees a dot a cycle
+from 14 cycles after its last dot is accepted, and 32 cycles are kept for
+write-backs that wait on ingest writes), and the frame is drawn again unless
+it has three places of each sparse-then-full kind, a nearly empty row and a
+window of at least 12 rows. 509 of the 542 dots take their true label, and the
+labels, beats, counters and dot latencies are checked as in the other runs.
+The eleven runs take about 9 s together in Verilator.
+
+.. list-table:: Sustained workload on the eight-lane RTL
+   :header-rows: 1
+
+   * - RTL
+     - Cycles per scored dot
+     - Run
+   * - 2.0 (five row buffers)
+     - 1.992
+     - sign-off bench of 2.0, ``make x8-rate``
+   * - 2.0 with the builder of 1.x
+     - 2.185
+     - ``make x8-rate-case``, which must fail
+
+``make_cases.py --workload-seed N --out DIR`` draws another frame under the
+same rules, and ``make x8-rate-frames`` runs the frames of seeds 1 to 12.
+With the builder of 1.x all the idle cycles in the window are waits on the
+builder, at rows 7, 10, 15 and 18. With the builder of 2.0 one wait of 6
+cycles is left, at row 18, where the band is full and the next full row closes
+late.
+
 Known weaknesses
 ----------------
 
@@ -252,6 +302,23 @@ Known weaknesses
   change of RTL latency can take their effect away without failing them. The
   read held through a core reset, for one, drops cfg_req 12 reg_clk cycles
   after the release, and a slower repeat of the read would fall after it.
+* Release 2.0 meets its rate with about 3 cycles to spare in the window of
+  the workload: with no wait at all it would read about 1.99. On 12 other
+  frames drawn under the same rules from seeds 1 to 12 (``make
+  x8-rate-frames``), 10 read between 1.934 and 1.995 cycles a dot and 2 read
+  2.014 (seed 5) and 2.037 (seed 10), from rows that close late while the band
+  is full. The goal is met on the workload's own frame, and the rate is not
+  shown for every frame of mixed rows.
+* The workload of 2.0 leaves out, by its drawing rule, every sequence in which
+  relaxation's three-row window holds scoring, such as a full row followed by
+  two empty rows (about 37 cycles of waiting, specification, Release 2.0). The
+  rule rests on a timing estimate of relaxation (14 cycles, and a margin of 32
+  cycles for write-backs), which must be measured again if the RTL of
+  relaxation or the store changes.
+* Mutant survivor 103 of 2.0 holds the port-1 chip select of
+  u_pattern_b0_hi active in every cycle. By reasoning it changes only reads
+  whose data no lane takes, so no bench run can show it at the ports, but no
+  proof of that was run.
 * test=counters (release 1.1) places its beat in the clear's cycle by a fixed
   distance from the rise of cfg_req, 8 falling core_clk edges: two reg_clk
   edges in cfg_port, two synchronizer stages and access_valid, at 12.5 and

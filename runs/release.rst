@@ -100,8 +100,8 @@ hand-off:
                                     FAIL: the proof on store_takes_early ended UNKNOWN after 12 s
                                     (both expected; exit 0)
 
-Figures before and after the closure milestone
-----------------------------------------------
+Figures at RTL freeze and at release
+------------------------------------
 
 Before is run base at RTL freeze (run record RTL freeze, layout of commit
 fdadb0d). After is this run. Sign-off's figures; IR drop and power rest on the
