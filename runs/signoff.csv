@@ -37,3 +37,22 @@ dot_id_decoder-release_1_1,setup_slack_ns,1.63742
 dot_id_decoder-release_1_1,synth_cells,40791
 dot_id_decoder-release_1_1,timed_endpoints,58275
 dot_id_decoder-release_1_1,wire_length_um,3.97431e+06
+dot_id_decoder-x8,bench_dot_latency_max,500
+dot_id_decoder-x8,bench_dot_latency_min,159
+dot_id_decoder-x8,bench_score_cycles_per_dot,1.992
+dot_id_decoder-x8,bench_score_lanes,8
+dot_id_decoder-x8,bench_score_latency,8
+dot_id_decoder-x8,cell_area_um2,763141
+dot_id_decoder-x8,core_area_um2,6.30734e+06
+dot_id_decoder-x8,die_area_um2,6.36029e+06
+dot_id_decoder-x8,excepted_endpoints,9310
+dot_id_decoder-x8,exceptions,20
+dot_id_decoder-x8,hold_slack_ns,0.096722
+dot_id_decoder-x8,max_delays_ns,102.5
+dot_id_decoder-x8,period_ns,12.5
+dot_id_decoder-x8,power_mw,139.543
+dot_id_decoder-x8,score_throughput,15.936
+dot_id_decoder-x8,setup_slack_ns,1.30221
+dot_id_decoder-x8,synth_cells,44800
+dot_id_decoder-x8,timed_endpoints,64257
+dot_id_decoder-x8,wire_length_um,4.39946e+06
