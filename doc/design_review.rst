@@ -522,7 +522,11 @@ builder, issue and merge, the floorplan and the run records of 1.x.
        each further floorplan is chosen from the map. Trial 1 (the floorplan
        of 1.x) ended the flow's global route 2 tracks over, with free tracks
        on every edge; trial 2 (regions for the port-1 lanes) ended 23 over
-       with 5% more wire and was dropped.
+       with 5% more wire and was dropped. The layout of 2.0 keeps the
+       floorplan of 1.x with the pins of 1.0. Each port-1 dout ends in its
+       capture flip-flops beside the pins, and the placer puts the lanes'
+       logic in the middle channel beside the merge, not in the north and
+       south channels as planned.
      - run records Eight-lane trial 1 and trial 2; sign-off routing,
        placement and goals of 2.0
    * - X3

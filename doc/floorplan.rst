@@ -325,3 +325,30 @@ the flow sets. It also holds the die and core to the figures frozen at RTL freez
 ``make check-floorplan-case`` runs the same check on a copy of the placed
 layout with u_store_1 moved into the keep-out and on one with the die a site
 wider, and passes only if the check fails on both.
+
+Release 2.0
+-----------
+
+The eight-lane grade is laid out anew with the floorplan of 1.x: the same
+die, core, keep-out, macro rows and columns, grid and supply pins. Its pins are
+not placed by the pin placer. ``flow/pins_reference.tcl`` of the derivative's
+patch copies every signal pin's shape from the committed abstract of 1.0
+before the placer runs, so the abstract of 2.0 has the pins of 1.0
+(``make x8-pins``, which fails on a copy with one pin moved, ``make
+x8-pins-case``). The eight-lane netlist fills the footprint to 47.0% at the
+floorplan, and the floorplan check of 2.0 holds it to that figure.
+
+Two floorplans were tried to global route (run records Eight-lane trial 1 and
+trial 2). The floorplan of 1.x routed with a few tracks over and no edge
+short of tracks. Regions that held the port-1 lanes in the north and south
+channels moved the traffic from the lanes' read buses to their candidates and
+the batch broadcast, both of which meet the merge and the issue unit in the
+middle channel, and cost 5% more wire and 23 tracks over. The layout of 2.0
+therefore leaves the lanes to the placer. Each port-1 dout bus ends in its
+capture flip-flops beside the pins (the farthest load of any dout net lies 85
+um from its pin, the capture of lane (3,1) stands in the strip above the
+keep-out), and the lanes' logic after those registers stands in the middle
+channel beside the merge, west of the keep-out.
+
+The nine chains are those of 1.x: eight core_clk chains of 1,867 or 1,868
+flip-flops and the reg_clk chain of 87.

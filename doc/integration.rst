@@ -75,6 +75,59 @@ On the views of 1.1 the read-back check passes as on those of 1.0: the 199
 pins match the layout, and the 24 slack comparisons agree with the sign-off
 of 1.1 within 9 ps (run record Release 1.1, Hand-off read-back).
 
+Release 2.0
+-----------
+
+Release 2.0 is the eight-lane grade: the function of 1.1, scored by eight
+lanes, in a layout of its own with the footprint of 1.x. A chip takes one
+grade or the other, and the floorplan of the chip does not change between
+them. ``make x8-views`` writes its views into build/x8/work/handoff, ``make
+x8-handoff`` adds the stream, the netlist and the parasitics of each corner and
+reads the views back against the sign-off of 2.0, and the abstract and Liberty
+views are committed in handoff/2.0 (``make x8-handoff-update``). Figures of
+2.0 come from its sign-off record and its views (run record Release 2.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.1
+     - 2.0
+   * - VERSION
+     - 0x0D1D0101
+     - 0x0D1D0200
+   * - Scoring lanes, rate
+     - 4, a dot every 4.000 cycles
+     - 8, a dot every 1.992 cycles on the mixed-row workload (conditions in
+       the specification, Release 2.0)
+   * - Scoring latency (SCORE_LATENCY)
+     - 9 cycles
+     - 8 cycles
+   * - dot_in to dot_out latency on the workload of each grade
+     - 345 to 1,217 cycles
+     - 159 to 500 cycles
+   * - Power on the workload (estimate)
+     - 131.9 mW
+     - 139.5 mW
+   * - Insertion delay L of core_clk, ss_100C_1v60 and ff_n40C_1v95
+     - 3.343 ns and 1.237 ns
+     - 4.003 ns and 1.488 ns
+   * - Insertion delay L of reg_clk
+     - 1.307 ns and 0.478 ns
+     - 1.514 ns and 0.558 ns
+   * - Abstract
+     - 199 pins
+     - the same 199 pins, shapes and positions as 1.0 (``make x8-pins``);
+       the obstructions follow the layout of 2.0
+   * - Ports, registers, budgets, clocks, modes, scan ports and chains
+     - as 1.0
+     - the same
+
+The plain constraints of each grade carry that grade's insertion delays, so
+a top reads the views and constraints of the grade that it takes. The workloads
+of the two grades differ (full rows in 1.x, mixed rows in 2.0), so their dot
+latencies are not a comparison of the same frame.
+
 Boot sequence
 -------------
 

@@ -238,6 +238,30 @@ SRAMs rest on their typical view and are estimates.
      - 0
      - 0 and 0
      - 695,765 (1.0), 696,495 (1.1)
+   * - x8_trial_1
+     - release 2.0, floorplan of 1.x, global route
+     - 1.409
+     - 0
+     - 0.138
+     - 2
+     - not routed
+     - not measured
+   * - x8_trial_2
+     - release 2.0, regions for the port-1 lanes, global route
+     - 1.515
+     - 0
+     - 0.047
+     - 23
+     - not routed
+     - not measured
+   * - x8_rtl_freeze
+     - release 2.0, frozen RTL, pins of 1.0, GDS, sign-off without drc and lvs, then those
+     - 1.302 (func)
+     - 0
+     - 0.097
+     - 7
+     - 0 (router)
+     - 763,141 (sign-off cell area)
 
 The records are Placed timing (first_place to place_margin), Channel mouths
 (place_margin to mouths_both), Placement density (store_builder_rtl to
@@ -246,10 +270,13 @@ slew_margin), RTL freeze (mouths_rtl to rtl_freeze), Global-route
 overflow (overflow_1 to overflow_10), Release 1.0 (release_1_0, commit
 d5d2fc6, built from a clean checkout), Release 1.1 ECO (eco_names, the trial
 whose patch reused nets by their synthesized names, and eco_1_1, the corrected
-stage) and Release 1.1 (release_1_1, commit 62a245c, both releases from one
-clean checkout). The ECO runs do not route globally from scratch; their
+stage), Release 1.1 (release_1_1, commit 62a245c, both releases from one
+clean checkout), Eight-lane trial 1 and trial 2 (x8_trial_1, x8_trial_2, on
+the eight-lane netlist with the builder of 1.x) and Eight-lane RTL freeze
+(x8_rtl_freeze, the layout of release 2.0 at commit d109944). The ECO runs do not route globally from scratch; their
 overflow is that of the layout of 1.0 that they start from. In the runs that reached GDS without a
 sign-off, WNS and hold are the flow's own final report, and in the runs that
 stopped at global route they are the router's estimates there.
 The cell count of the first synthesis is in First synthesis. The runs up to
-test_mode_bound are at eight lanes, and the rest at four.
+test_mode_bound are at eight lanes, the runs of 1.0 and 1.1 after them at four,
+and the runs of 2.0 at eight.

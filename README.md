@@ -9,86 +9,111 @@ projector ID. It is one flat block, `dot_id_decoder`, on sky130hd at 80 MHz,
 with ten sky130_sram_1kbyte_1rw1r_32x256_8 macros: eight for the pattern table
 and two for the dot store.
 
-![routed layout of release 1.0, which 1.1 changes by 146 cells](runs/release/routed.png)
+<img src="runs/release/routed.png" alt="routed layout of release 1.0" width="45%"> <img src="runs/release_2_0/routed.png" alt="routed layout of release 2.0" width="45%">
 
-**Status: releases 1.0 and 1.1, both signed off.** Release 1.1 is commit
-62a245c, and release 1.0 is commit d5d2fc6, whose RTL, flow and hand-off views
-1.1 leaves as they are. From a clean checkout of 62a245c with an empty build/
-and 8 threads, one `make signoff` rebuilt release 1.0 to GDS and signed it
-off, then ran the ECO of release 1.1 on its routed database and signed that
-off too, each under --release with SIGNOFF PASS and nothing pending, each
-followed by the proof of its routed netlist and the own checks
-(runs/release_1_1.rst). The RTL of 1.0 is frozen at commit fe2318f, with
-40,753 cells at synthesis, and the outline of 3,190.10 by 1,993.76 um fixed in
-the flow from RTL freeze on (doc/plan.rst, RTL freeze).
+Routed layouts of release 1.0 (left, four lanes; 1.1 changes it by 146 cells)
+and release 2.0 (right, eight lanes, in the same footprint).
+
+**Status: releases 1.0 and 1.1 signed off; release 2.0 built and signed off
+check by check, its release run in progress.** Release 2.0 is the eight-lane
+grade, commit d109944: the function of 1.1 with eight scoring lanes, a dot
+scored every 2 cycles, VERSION 0x0D1D0200, in a layout of its own with the
+footprint and pins of 1.x, so that a chip takes either grade without changing
+its floorplan (doc/integration.rst, Release 2.0). Its RTL and model are a
+patch in x8/ that make applies after the patch of 1.1 to a copy of the tree,
+and its layout is built inside that copy (runs/x8_rtl_freeze.rst,
+runs/x8_trial_1.rst, runs/x8_trial_2.rst). Release 1.1 is commit 62a245c and
+release 1.0 is commit d5d2fc6; 2.0 leaves their RTL, flow, tests and committed
+views as they are. One `make signoff` from a clean checkout of d109944, which
+rebuilds and signs off all three under --release, was started for this
+landing; its outcome is not yet recorded here. The 2.0 figures below come from
+sign-off runs of the same layout on the development build at d109944: a
+--record run of every check but drc, lvs, equiv, rtl, structure, crossings,
+gatesim, coverage and mutants (runs/signoff.csv), and runs of those
+(x8_function, x8_rest), all passing.
 
 Release 1.1 makes the six event counters hold at 0xFFFF until a write clears
 them, where 1.0 wraps, and reads VERSION as 0x0D1D0101 (doc/interface.rst,
-Releases). The change is a patch in eco/ that make applies to a copy of the
-tree, and reaches the layout as a functional ECO: 66 cells copied in at seven
-roots, 80 repair buffers, 32 dead cells removed, no cell of 1.0 moved or
-resized, and 437 nets with new wires (runs/eco_1_1.rst). Its views are in
-handoff/1.1, beside those of 1.0 in handoff/.
+Releases). It reaches the layout of 1.0 as a functional ECO: 66 cells copied in
+at seven roots, 80 repair buffers, 32 dead cells removed, no cell of 1.0 moved
+or resized, and 437 nets with new wires (runs/eco_1_1.rst). The views of the
+releases are in handoff/ (1.0), handoff/1.1 and handoff/2.0.
 
 ## Targets and results
 
 Figures of 1.1 come from the release run of commit 62a245c
-(runs/release_1_1.rst), and those of 1.0 from the release run of commit
-d5d2fc6 (runs/release.rst), unless another run is named. Figures that rest on
-the SRAMs' typical-only timing view are estimates.
+(runs/release_1_1.rst), those of 1.0 from the release run of commit d5d2fc6
+(runs/release.rst), and those of 2.0 as said above, unless another run is
+named. Figures that rest on the SRAMs' typical-only timing view are estimates.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Run |
-| --- | --- | --- | --- | --- |
-| core_clk | 80 MHz at ss_100C_1v60 | setup +1.634 ns, hold +0.051 ns | setup +1.637 ns, hold +0.050 ns | sign-off slack |
-| Scan shift | 25 MHz | setup +17.547 ns | setup +17.547 ns | sign-off slack |
-| Setup and hold uncertainty | 375 ps and 50 ps | in the constraints | the same constraints | sign-off sdc |
-| Throughput | one dot every 16/lanes cycles | 4 lanes, 4.000 cycles per dot, so 16.0 | the same | bench test=workload |
-| Scoring latency | top two within 9 cycles | 9 cycles on RTL and netlists | 9 cycles on RTL and netlists | bench test=workload, make check-latency |
-| Dot latency, dot_in to dot_out | | 345 to 1217 cycles | 345 to 1217 cycles | bench test=workload, make check-latency |
-| Event counters | | wrap at 16 bits | hold at 0xFFFF until cleared, shown past 65,536 events on RTL and routed netlist, proved on cfg_regs | make eco-saturation-*, make eco-prove |
-| Macros | ten 256x32, none of the withdrawn shape | ten | the same ten | make check-withdrawn |
-| Cells | about 38,000 (estimate) | 40,753 at synthesis, 58,056 placed | 40,791 at synthesis, 58,170 placed | sign-off size, placement |
-| Outline | about 1.6:1 from 46% utilization; die at most 6,361,000 um2 | 3,190.10 by 1,993.76 um (6,360,294 um2); 42.2% of the core | the same outline; 42.2% | make check-floorplan, sign-off goals, frozen |
-| Keep-out | south-east eighth, no cells or met1 to met4 | empty, fill included | empty (frozen placement, fill removal of 1.0, views' keep-out query) | make check-floorplan, make views, eco-views |
-| Layers | signals met1 to met4, grid met4 and met5 | no signal above met4 | no signal above met4 | sign-off routing |
-| Port budgets | 5.0, 5.6 and 20 ns | met; port skew 0.092 ns | met; port skew 0.087 ns | sign-off slack, clocks |
-| Clock tree | | skew 0.304 ns, L of core_clk 3.338 ns (ss), 1.236 ns (ff) | cells and sinks of 1.0; skew 0.291 ns, L 3.343 ns (ss), 1.237 ns (ff) | sign-off clocks, frozen, integration notes |
-| Static IR drop | 3% per rail, shared with the chip grid | 0.52% (9.4 mV) (estimate) | 0.52% (9.4 mV) (estimate) | sign-off ir |
-| Power | | 131.9 mW on the workload (estimate) | 131.9 mW (estimate) | sign-off power |
-| DRC, LVS | clean | 0 and 0 | 0 and 0 | sign-off drc, lvs |
-| Equivalence, routed netlist | | proved equal to the RTL, scan_en at 0 | proved equal to the patched RTL, scan_en at 0 | make equiv-routed, make eco-equiv-routed |
-| ECO | | | 146 cells added, 32 removed, 0 resized or moved, 437 nets rerouted, against goals of 300, 250 and 1,500 | sign-off frozen, goals |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | sign-off coverage, mutants |
-| Hand-off views | GDS, abstract, timing models, latency | 24 of 24 slack comparisons within 9 ps | the same 199 pins as 1.0; 24 of 24 within 9 ps; SPEF of each corner | make handoff, make eco-handoff |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 32 checks | runs/release_1_1.rst |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 2.0 | Run |
+| --- | --- | --- | --- | --- | --- |
+| core_clk | 80 MHz at ss_100C_1v60 | setup +1.634 ns, hold +0.051 ns | setup +1.637 ns, hold +0.050 ns | setup +1.302 ns, hold +0.097 ns | sign-off slack |
+| Scan shift | 25 MHz | setup +17.547 ns | setup +17.547 ns | setup +16.944 ns | sign-off slack |
+| Setup and hold uncertainty | 375 ps and 50 ps | in the constraints | the same constraints | the same constraints | sign-off sdc |
+| Throughput | one dot every 16/lanes cycles; 2 cycles planned | 4 lanes, 4.000 cycles per dot, so 16.0 | the same | 8 lanes, 1.992 cycles per dot on mixed rows, so 15.9 (2.185 with the builder of 1.x) | bench test=workload, make x8-rate, x8-rate-case |
+| Scoring latency | top two within 9 cycles | 9 cycles on RTL and netlists | 9 cycles on RTL and netlists | 8 cycles on RTL and netlists | bench test=workload, make check-latency |
+| Dot latency, dot_in to dot_out | | 345 to 1217 cycles | 345 to 1217 cycles | 159 to 500 cycles (mixed-row workload) | bench test=workload, make check-latency |
+| Event counters | | wrap at 16 bits | hold at 0xFFFF until cleared, shown past 65,536 events on RTL and routed netlist, proved on cfg_regs | as 1.1 (the same RTL of cfg_regs) | make eco-saturation-*, make eco-prove |
+| Macros | ten 256x32, none of the withdrawn shape | ten | the same ten | the same ten, same names and places | make check-withdrawn, check-floorplan |
+| Cells | about 38,000 (estimate) | 40,753 at synthesis, 58,056 placed | 40,791 at synthesis, 58,170 placed | 44,800 at synthesis (15,025 flip-flops), 64,159 placed | sign-off size, placement |
+| Outline | about 1.6:1 from 46% utilization; die at most 6,361,000 um2 | 3,190.10 by 1,993.76 um (6,360,294 um2); 42.2% of the core | the same outline; 42.2% | the same outline; 47.0% at the floorplan by the own check, 43.3% of the core | make check-floorplan, sign-off goals |
+| Keep-out | south-east eighth, no cells or met1 to met4 | empty, fill included | empty (frozen placement, fill removal of 1.0, views' keep-out query) | empty (placed layout) | make check-floorplan, make views |
+| Pins | sides and order of 1.x | 199 pins | the same | the same 199 pins and shapes as 1.0 | make x8-pins |
+| Layers | signals met1 to met4, grid met4 and met5 | no signal above met4 | no signal above met4 | no signal above met4 | sign-off routing |
+| Port budgets | 5.0, 5.6 and 20 ns | met; port skew 0.092 ns | met; port skew 0.087 ns | met; port skew 0.111 ns | sign-off slack, clocks |
+| Clock tree | | skew 0.304 ns, L of core_clk 3.338 ns (ss), 1.236 ns (ff) | cells and sinks of 1.0; skew 0.291 ns, L 3.343 ns (ss), 1.237 ns (ff) | skew 0.529 ns, L 4.003 ns (ss), 1.488 ns (ff) | sign-off clocks, integration notes |
+| Scan | full scan, one chain per domain | 8 core_clk chains and the reg_clk chain of 87 | the same | 8 core_clk chains of 1,867 or 1,868 and the reg_clk chain of 87 | make check-scan, x8-checks |
+| Static IR drop | 3% per rail, shared with the chip grid | 0.52% (9.4 mV) (estimate) | 0.52% (9.4 mV) (estimate) | 0.54% (9.6 mV) (estimate) | sign-off ir |
+| Power | | 131.9 mW on the workload (estimate) | 131.9 mW (estimate) | 139.5 mW (estimate) | sign-off power |
+| DRC, LVS | clean | 0 and 0 | 0 and 0 | 0 and 0 on the layout of trial 1; the release layout in the release run | sign-off drc, lvs |
+| Equivalence, routed netlist | | proved equal to the RTL, scan_en at 0 | proved equal to the patched RTL, scan_en at 0 | proved equal to the eight-lane RTL, scan_en at 0 | make equiv-routed, eco-equiv-routed, x8-checks |
+| ECO | | | 146 cells added, 32 removed, 0 resized or moved, 437 nets rerouted, against goals of 300, 250 and 1,500 | | sign-off frozen, goals |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20 | sign-off coverage, mutants |
+| Hand-off views | GDS, abstract, timing models, latency | 24 of 24 slack comparisons within 9 ps | the same 199 pins as 1.0; 24 of 24 within 9 ps; SPEF of each corner | views in handoff/2.0; SPEF of each corner | make handoff, eco-handoff, x8-handoff |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 32 checks | every check passed in the runs above; release run pending | runs/release_1_1.rst |
 
 ## Closed and open
 
 Closed: the specification and interface, the reference model, the RTL of every
-unit at full size and its freeze, the testbench with ten runs that pass
-against the model on RTL and netlists, coverage and mutants in CI, the lane
-count from the first synthesis, the floorplan with its keep-out and pin sides
-and the outline fixed at RTL freeze, the power grid, scan insertion and
-stitching, the clock tree, a global route with no overflow, routing, GDS,
-the whole sign-off under --release, the proof of the routed netlist against
-the RTL, the own checks (scan shift through every chain, four-state reset,
-latency on the netlists, the hand-off read-back), and the hand-off views with
-their integration notes (doc/integration.rst). For release 1.1: the patch with
-its model and bench run test=counters, the ECO stage on the routed database
-of 1.0, its own sign-off with [frozen] and goals, the proof of its routed
-netlist against the patched RTL, the saturation proof and full count (each
-seen to fail on 1.0), the hold-term mutants, and its hand-off views with the
-parasitics of each corner, read back.
+unit at full size and its freeze, the testbench with its runs that pass
+against the model on RTL and netlists, coverage and mutants in CI, the
+floorplan with its keep-out and pin sides and the outline fixed at RTL freeze,
+the power grid, scan insertion and stitching, the clock tree, routing, GDS,
+the whole sign-off under --release of 1.0 and 1.1, the proofs of the routed
+netlists against the RTL, the own checks (scan shift through every chain,
+four-state reset, latency on the netlists, the hand-off read-back), and the
+hand-off views with their integration notes (doc/integration.rst). For release
+1.1: the patch with its bench run test=counters, the ECO on the routed database
+of 1.0, its sign-off with [frozen] and goals, the saturation proof and full
+count, and its views. For release 2.0: the eight-lane model and mixed-row
+workload, the builder that runs ahead of scoring (review finding X3, seen on
+the builder of 1.x), the RTL freeze, two trial floorplans to global route and
+the layout in the footprint with the pins of 1.0 (X2), the nine chains of 1.x
+(X1), its own checks, and its committed views.
 
 Open:
 
-- two mutant survivors, each shown by a proof to change nothing at the ports
-  in functional mode (runs/mutants.rst), that of survivor 109 kept as
-  `make prove-lookup-clear`; release 1.1 draws the same two;
-- mutants of the hold term of 1.1 that only a full count shows (counter_held
-  stuck at 0, ~counter_held stuck at 1, bit 15 or bit 0 left out of the
-  reduction) pass every bench run, and are caught by the proof and the full
-  count (`make eco-term-mutants`), which run outside the sign-off command;
+- the release run of all three releases from one clean checkout of d109944,
+  started for this landing and not yet recorded; until it is, release 2.0 is
+  not signed off, and its figures above come from the development build;
+- release 2.0 meets its rate on the frame of its workload with about 3 cycles
+  to spare; on 12 more frames drawn under the same rules, 10 read 1.934 to
+  1.995 cycles a dot and 2 read 2.014 and 2.037 (`make x8-rate-frames`), from
+  rows that close late while the band is full;
+- relaxation's three-row window holds scoring after a full row followed by two
+  light rows (about 37 cycles for two empty rows), and the workload of 2.0
+  leaves such sequences out by its drawing rule (doc/plan.rst, Release 2.0);
+- the port-1 lanes of 2.0 stand in the middle channel, not in the north and
+  south channels as planned, because regions that held them there routed worse
+  (runs/x8_trial_2.rst); their capture flip-flops stand at the pins;
+- mutant survivors: the two of 1.x, each shown by a proof to change nothing
+  at the ports in functional mode (runs/mutants.rst), and survivor 103 of 2.0,
+  the port-1 chip select of u_pattern_b0_hi held active, which by reasoning
+  changes only reads that no lane takes, with no proof run;
+- mutants of the hold term of 1.1 that only a full count shows pass every
+  bench run, and are caught by the proof and the full count (`make
+  eco-term-mutants`), which run outside the sign-off command;
 - the listed weaknesses of the testbench (doc/verification.rst, Known
   weaknesses), among them that the full count drives COUNT_RANGE only;
 - sign-off's own rtl check rests on random simulation for some compare points
@@ -96,7 +121,7 @@ Open:
   netlists are complete in functional mode, with scan_en held at 0, and shift
   mode rests on the scan shift check;
 - the parasitics that `make handoff` hands over for 1.0 (6_final.spef) are the
-  layout tool's single extraction; 1.1 hands over the per-corner SPEF;
+  layout tool's single extraction; 1.1 and 2.0 hand over the per-corner SPEF;
 - the read-back check's 80 ps tolerance rests on one measurement
   (integration notes, Reading the views back);
 - hold slack at ff_n40C_1v95 is +0.051 ns in 1.0 and +0.050 ns in 1.1, on the
@@ -108,10 +133,10 @@ Open:
 
 ## Use
 
-    make ci            # what CI runs: functional sign-off checks, the flow through placement, equivalence, early sign-off, floorplan checks, and the bench, proof, full count and term mutants of release 1.1
+    make ci            # what CI runs: functional sign-off checks, the flow through placement, equivalence, early sign-off, floorplan checks, the bench, proof, full count and term mutants of release 1.1, and the model, bench and flow through placement of release 2.0
     make place         # synthesis, floorplan, placement in build/flow/base
     make cases         # regenerate the bench scripts from the reference model
-    make signoff       # both releases: every stage to GDS, the ECO, the views, both sign-off runs and the own checks (outside CI)
+    make signoff       # all three releases: every stage to GDS, the ECO, the views, the three sign-off runs and the own checks (outside CI)
     make views         # abstract LEF, Liberty per corner and plain SDC per mode in build/handoff
     make handoff       # the views with GDS, netlist and SPEF in build/handoff, then make check-handoff
     make handoff-update  # copy the built LEF and Liberty into handoff/, where they are committed
@@ -130,6 +155,16 @@ Open:
     make eco-prove     # release 1.1: counters hold at 0xFFFF, proved on cfg_regs (eco-prove-case on 1.0)
     make eco-saturation-rtl      # release 1.1: COUNT_RANGE past 65,536 events (-routed, and -case on 1.0)
     make eco-term-mutants        # release 1.1: mutants of the hold term against bench, proof and count
+    make x8-source     # release 2.0: the patches of 1.1 and x8/ applied to a copy of the tree in build/x8/source
+    make x8-place      # release 2.0: any target of the tree's make file, run inside the copy (x8-gds, x8-congestion, ...)
+    make x8-views      # release 2.0: its views in build/x8/work/handoff
+    make x8-handoff    # release 2.0: views, GDS, netlist and SPEF of each corner, read back
+    make x8-handoff-update       # copy the built LEF and Liberty of 2.0 into handoff/2.0/
+    make x8-checks     # release 2.0: routed proof against the eight-lane RTL, scan, reset, latency, floorplan
+    make x8-rate       # release 2.0: a dot every 2.0 cycles at most on the mixed workload (x8-rate-case: builder of 1.x, must fail)
+    make x8-rate-frames          # release 2.0: the rate on twelve more frames drawn under the workload's rules
+    make x8-pins       # release 2.0: the abstract's pins against those of 1.0 (x8-pins-case: one moved, must fail)
+    make x8-picture RECORD=NAME  # release 2.0: placed picture and congestion map of a trial in runs/NAME
 
 The test command is `make ci`. `build/` may be a link to a cache folder.
 
@@ -149,3 +184,4 @@ which also says which tool runs each step.
 - [doc/design_review.rst](doc/design_review.rst): review findings and their coverage
 - [runs/runs.rst](runs/runs.rst): the table of runs and their records
 - [runs/eco_1_1.rst](runs/eco_1_1.rst) and [runs/release_1_1.rst](runs/release_1_1.rst): the ECO and the release run of 1.1
+- [runs/x8_rtl_freeze.rst](runs/x8_rtl_freeze.rst), [runs/x8_trial_1.rst](runs/x8_trial_1.rst) and [runs/x8_trial_2.rst](runs/x8_trial_2.rst): the eight-lane RTL freeze and the trial floorplans of 2.0
