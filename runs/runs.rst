@@ -262,6 +262,14 @@ SRAMs rest on their typical view and are estimates.
      - 7
      - 0 (router)
      - 763,141 (sign-off cell area)
+   * - release_2_0
+     - all three releases, GDS, whole sign-off under --release
+     - 1.634 (1.0), 1.637 (1.1), 1.302 (2.0)
+     - 0
+     - 0.051 (1.0), 0.050 (1.1), 0.097 (2.0)
+     - 0 (1.0), 7 (2.0)
+     - 0, 0 and 0
+     - 695,765 (1.0), 696,495 (1.1), 763,141 (2.0)
 
 The records are Placed timing (first_place to place_margin), Channel mouths
 (place_margin to mouths_both), Placement density (store_builder_rtl to
@@ -273,7 +281,8 @@ whose patch reused nets by their synthesized names, and eco_1_1, the corrected
 stage), Release 1.1 (release_1_1, commit 62a245c, both releases from one
 clean checkout), Eight-lane trial 1 and trial 2 (x8_trial_1, x8_trial_2, on
 the eight-lane netlist with the builder of 1.x) and Eight-lane RTL freeze
-(x8_rtl_freeze, the layout of release 2.0 at commit d109944). The ECO runs do not route globally from scratch; their
+(x8_rtl_freeze, the layout of release 2.0 at commit d109944), and Release 2.0
+(release_2_0, commit d109944, all three releases from one clean checkout). The ECO runs do not route globally from scratch; their
 overflow is that of the layout of 1.0 that they start from. In the runs that reached GDS without a
 sign-off, WNS and hold are the flow's own final report, and in the runs that
 stopped at global route they are the router's estimates there.

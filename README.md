@@ -14,23 +14,19 @@ and two for the dot store.
 Routed layouts of release 1.0 (left, four lanes; 1.1 changes it by 146 cells)
 and release 2.0 (right, eight lanes, in the same footprint).
 
-**Status: releases 1.0 and 1.1 signed off; release 2.0 built and signed off
-check by check, its release run in progress.** Release 2.0 is the eight-lane
-grade, commit d109944: the function of 1.1 with eight scoring lanes, a dot
-scored every 2 cycles, VERSION 0x0D1D0200, in a layout of its own with the
-footprint and pins of 1.x, so that a chip takes either grade without changing
-its floorplan (doc/integration.rst, Release 2.0). Its RTL and model are a
-patch in x8/ that make applies after the patch of 1.1 to a copy of the tree,
-and its layout is built inside that copy (runs/x8_rtl_freeze.rst,
+**Status: releases 1.0, 1.1 and 2.0, all three signed off.** Release 2.0 is
+the eight-lane grade, commit d109944: the function of 1.1 with eight scoring
+lanes, a dot scored every 2 cycles, VERSION 0x0D1D0200, in a layout of its own
+with the footprint and pins of 1.x, so that a chip takes either grade without
+changing its floorplan (doc/integration.rst, Release 2.0). Its RTL and model
+are a patch in x8/ that make applies after the patch of 1.1 to a copy of the
+tree, and its layout is built inside that copy (runs/x8_rtl_freeze.rst,
 runs/x8_trial_1.rst, runs/x8_trial_2.rst). Release 1.1 is commit 62a245c and
 release 1.0 is commit d5d2fc6; 2.0 leaves their RTL, flow, tests and committed
-views as they are. One `make signoff` from a clean checkout of d109944, which
-rebuilds and signs off all three under --release, was started for this
-landing; its outcome is not yet recorded here. The 2.0 figures below come from
-sign-off runs of the same layout on the development build at d109944: a
---record run of every check but drc, lvs, equiv, rtl, structure, crossings,
-gatesim, coverage and mutants (runs/signoff.csv), and runs of those
-(x8_function, x8_rest), all passing.
+views as they are. From a clean checkout of d109944 with an empty build/ and 8
+threads, one `make signoff` rebuilt all three releases to GDS and gave SIGNOFF
+PASS for each under --release, with nothing pending and the own checks of each
+passing, in 185 minutes (runs/release_2_0.rst).
 
 Release 1.1 makes the six event counters hold at 0xFFFF until a write clears
 them, where 1.0 wraps, and reads VERSION as 0x0D1D0101 (doc/interface.rst,
@@ -41,10 +37,10 @@ releases are in handoff/ (1.0), handoff/1.1 and handoff/2.0.
 
 ## Targets and results
 
-Figures of 1.1 come from the release run of commit 62a245c
-(runs/release_1_1.rst), those of 1.0 from the release run of commit d5d2fc6
-(runs/release.rst), and those of 2.0 as said above, unless another run is
-named. Figures that rest on the SRAMs' typical-only timing view are estimates.
+Figures of 2.0 come from the release run of commit d109944
+(runs/release_2_0.rst), those of 1.1 from the release run of commit 62a245c
+(runs/release_1_1.rst), and those of 1.0 from the release run of commit
+d5d2fc6 (runs/release.rst), unless another run is named. Figures that rest on the SRAMs' typical-only timing view are estimates.
 
 | Target | Specification | Release 1.0 | Release 1.1 | Release 2.0 | Run |
 | --- | --- | --- | --- | --- | --- |
@@ -66,12 +62,12 @@ named. Figures that rest on the SRAMs' typical-only timing view are estimates.
 | Scan | full scan, one chain per domain | 8 core_clk chains and the reg_clk chain of 87 | the same | 8 core_clk chains of 1,867 or 1,868 and the reg_clk chain of 87 | make check-scan, x8-checks |
 | Static IR drop | 3% per rail, shared with the chip grid | 0.52% (9.4 mV) (estimate) | 0.52% (9.4 mV) (estimate) | 0.54% (9.6 mV) (estimate) | sign-off ir |
 | Power | | 131.9 mW on the workload (estimate) | 131.9 mW (estimate) | 139.5 mW (estimate) | sign-off power |
-| DRC, LVS | clean | 0 and 0 | 0 and 0 | 0 and 0 on the layout of trial 1; the release layout in the release run | sign-off drc, lvs |
+| DRC, LVS | clean | 0 and 0 | 0 and 0 | 0 and 0 | sign-off drc, lvs |
 | Equivalence, routed netlist | | proved equal to the RTL, scan_en at 0 | proved equal to the patched RTL, scan_en at 0 | proved equal to the eight-lane RTL, scan_en at 0 | make equiv-routed, eco-equiv-routed, x8-checks |
 | ECO | | | 146 cells added, 32 removed, 0 resized or moved, 437 nets rerouted, against goals of 300, 250 and 1,500 | | sign-off frozen, goals |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20 | sign-off coverage, mutants |
-| Hand-off views | GDS, abstract, timing models, latency | 24 of 24 slack comparisons within 9 ps | the same 199 pins as 1.0; 24 of 24 within 9 ps; SPEF of each corner | views in handoff/2.0; SPEF of each corner | make handoff, eco-handoff, x8-handoff |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 32 checks | every check passed in the runs above; release run pending | runs/release_1_1.rst |
+| Hand-off views | GDS, abstract, timing models, latency | 24 of 24 slack comparisons within 9 ps | the same 199 pins as 1.0; 24 of 24 within 9 ps; SPEF of each corner | the same 199 pins as 1.0; 24 of 24 within 6 ps; SPEF of each corner | make handoff, eco-handoff, x8-handoff |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 32 checks | SIGNOFF PASS under --release, 31 checks | runs/release_1_1.rst, runs/release_2_0.rst |
 
 ## Closed and open
 
@@ -90,13 +86,11 @@ count, and its views. For release 2.0: the eight-lane model and mixed-row
 workload, the builder that runs ahead of scoring (review finding X3, seen on
 the builder of 1.x), the RTL freeze, two trial floorplans to global route and
 the layout in the footprint with the pins of 1.0 (X2), the nine chains of 1.x
-(X1), its own checks, and its committed views.
+(X1), its own checks, its committed views read back, and the release run of
+all three releases.
 
 Open:
 
-- the release run of all three releases from one clean checkout of d109944,
-  started for this landing and not yet recorded; until it is, release 2.0 is
-  not signed off, and its figures above come from the development build;
 - release 2.0 meets its rate on the frame of its workload with about 3 cycles
   to spare; on 12 more frames drawn under the same rules, 10 read 1.934 to
   1.995 cycles a dot and 2 read 2.014 and 2.037 (`make x8-rate-frames`), from
@@ -127,6 +121,8 @@ Open:
 - hold slack at ff_n40C_1v95 is +0.051 ns in 1.0 and +0.050 ns in 1.1, on the
   dot_in_data port paths counted from the mean clock arrival; paths inside the
   block keep more (runs/release.rst);
+- duplicates lists new repeats: the argument and file checks at the head of
+  scripts/check_rate.sh and scripts/check_term_mutants.sh;
 - the floorplan check (`make check-floorplan`) reads placed layouts only, so
   the keep-out of 1.1 rests on the frozen placement, the fill removal of the
   1.0 finish stage and the views' keep-out query.
