@@ -186,21 +186,48 @@ check-withdrawn: place
 	@echo "no netlist, layout or kit view holds $(WITHDRAWN)"
 
 # whole sign-off of each release: release 1.0 from its routed layout, release 1.1 from the
-# ECO on that layout, and release 2.0 from its own layout, each followed by the proof of its
-# routed netlist against its RTL and the own checks on that netlist
+# ECO on that layout, and release 2.1 from its own layout, side by side, each followed by the
+# proof of its routed netlist against its RTL and the own checks on that netlist. Release 2.0
+# is signed off by make signoff-2.0.
 # The sign-off configurations name the files of the base run, of the ECO and of the eight-lane
-# build. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+# builds. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+# The three sign-offs fit in memory side by side at SIGNOFF_JOBS checks each.
 FINAL_DEF = $(RESULTS)/6_final.def
-signoff: gds views eco-views x8-views
+SIGNOFF_JOBS = 4
+.PHONY: signoff layouts-1.x signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1
+signoff:
+	$(MAKE) --no-print-directory -k -j3 signoff-1.0 signoff-1.1 signoff-2.1
+
+# the layouts of 1.0 and 1.1 are built one stage at a time
+layouts-1.x:
+	$(MAKE) --no-print-directory -j1 gds views eco-views
+
+signoff-1.0: layouts-1.x
 	@status=0; \
-	signoff run -j $(NUM_CORES) $(SIGNOFF_FLAGS) signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(RUN) || status=1; \
-	$(MAKE) --no-print-directory -k equiv-routed check-scan check-reset check-latency CHECK_DEF=$(abspath $(FINAL_DEF)) \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(RUN) || status=1; \
+	$(MAKE) --no-print-directory -j1 -k equiv-routed check-scan check-reset check-latency CHECK_DEF=$(abspath $(FINAL_DEF)) \
 	    NETLIST_STAGE=routed CHECKS=$(BUILD)/checks/$(RUN)_final || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory -k eco-checks eco-prove eco-prove-case eco-saturation-rtl eco-saturation-rtl-case \
+	$(MAKE) --no-print-directory -j1 -k eco-checks eco-prove eco-prove-case eco-saturation-rtl eco-saturation-rtl-case \
 	    eco-saturation-routed eco-saturation-routed-case eco-term-mutants eco-term-mutants-case || status=1; \
+	exit $$status
+
+# the own checks of 1.1 run in the lane of 1.0, since some read the netlist of 1.0
+signoff-1.1: layouts-1.x
+	$(MAKE) --no-print-directory -j1 eco-signoff
+
+signoff-2.0:
+	$(MAKE) --no-print-directory -j1 x8-views
+	@status=0; \
 	$(MAKE) --no-print-directory x8-signoff || status=1; \
 	$(MAKE) --no-print-directory -k x8-checks x8-rate x8-rate-case x8-pins x8-pins-case || status=1; \
+	exit $$status
+
+signoff-2.1:
+	$(MAKE) --no-print-directory -j1 r21-views
+	@status=0; \
+	$(MAKE) --no-print-directory -j1 r21-signoff || status=1; \
+	$(MAKE) --no-print-directory -j1 -k r21-checks r21-handoff r21-digest r21-digest-case r21-rate r21-pins \
+	    prove-port1-select prove-port1-select-case || status=1; \
 	exit $$status
 
 # views for a top: abstract, Liberty of each corner and plain constraints of each mode,
@@ -430,3 +457,5 @@ prove-lookup-clear-case:
 	grep "failed assertion" $(BUILD)/formal/lookup_clear_case.txt
 	grep "^FAIL: the proof on store_takes_early" $(BUILD)/formal/lookup_clear_case.txt
 include x8/release_2_0.mk
+
+include x8/release_2_1.mk

@@ -540,3 +540,69 @@ builder, issue and merge, the floorplan and the run records of 1.x.
      - sign-off goal bench_score_cycles_per_dot of 2.0 (1.992);
        ``make x8-rate``, and ``make x8-rate-case``, in which the builder of
        1.x scores a dot every 2.185 cycles on the same workload
+
+Release 2.1 findings
+--------------------
+
+A review of the plan for release 2.1, the eight-lane grade laid out again with
+spare cells and a metal revision, by reading the plan, the specification, the
+floorplan and integration notes, the scan and floorplan checks, the layout
+hooks and the sign-off notes on ECOs and spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - About 40 clusters cannot put every flip-flop within 200 um. A 200 um
+       diamond covers 0.08 mm2 of some 3.36 mm2 of standard-cell area, and the
+       channels' heights waste most of each diamond, so about 70 are needed.
+       The west strip was left out, and a flip-flop at (20, 782) um is 199 um
+       from both neighbouring regions.
+     - high
+     - The grid is worked out from each channel's height, the west strip
+       included, with a reach of 250 um. The layout of 2.1 needed 73 clusters
+       (2.8% of the cells of synthesis), eight of them in the gaps between
+       macros, where repair put flip-flops that a grid of the channels alone
+       left 286 to 366 um from a cluster.
+     - spare check on the routed layout of 2.1, reach of every flip-flop,
+       count and kinds (``make r21-checks``)
+   * - M2
+     - Spare flip-flops of a kind without scan (dfrtp) fail the floorplan and
+       scan checks, and a fix that uses one leaves a register that no chain
+       reaches and no metal change can make scannable.
+     - high
+     - Spare flip-flops are sdfrtp_2 with scan enable and scan input tied low,
+       under the prefix ``spare_``. The scan and floorplan checks set that
+       prefix aside and still fail on any other flip-flop off a chain. A fix
+       stitches a used spare into a chain in metal.
+     - floorplan and scan checks of 2.1, scan shift through every chain
+       (``make r21-checks``); spare check
+   * - M3
+     - dont_touch on a spare flip-flop stops the tree builder, while the plan
+       wants the spare flip-flops as balanced sinks. Clusters legalised right
+       after stitching miss the tie cell's padding, and a tie cell beside some
+       cells breaks a DRC rule.
+     - medium
+     - dont_touch on spare gates, tie cells and tie nets only; spare
+       flip-flops FIRM and free; the tie cells' padding is set before the
+       clusters are legalised. The routed check confirms each spare
+       flip-flop's master, place, tied pins and leaf clock net.
+     - clock-tree stage of 2.1; sign-off drc of 2.1; spare check
+   * - M4
+     - Nothing ties a rebuilt 2.1 to the layout handed over. After a tool
+       change, make rebuilds 2.1 with cells moved, a later metal-only ECO's
+       base-layer check compares against that rebuild and passes, and its
+       metal no longer fits the base masks made from the release.
+     - medium
+     - A digest of the released layout's components (cells, masters, places,
+       orientations and fill cells) is committed in
+       ``x8/release_2_1.digest``, and ``make r21-digest`` compares every
+       rebuild with it. A later ECO of 2.1 starts from ``make r21-digest``.
+     - ``make r21-digest`` in ``make signoff``, and ``make r21-digest-case``,
+       which fails on a copy of the layout with one cell moved by one site

@@ -128,6 +128,101 @@ a top reads the views and constraints of the grade that it takes. The workloads
 of the two grades differ (full rows in 1.x, mixed rows in 2.0), so their dot
 latencies are not a comparison of the same frame.
 
+Release 2.1
+-----------
+
+Release 2.1 is the eight-lane grade laid out again so that a later functional
+fix can be made in metal and vias alone. Its function, ports, registers,
+budgets, footprint, pins and macro places are those of 2.0, and VERSION reads
+0x0D1D0201. It replaces 2.0 for the eight-lane grade. ``make r21-views``
+writes its views into build/r21/work/handoff, ``make r21-handoff`` adds the
+stream, the netlist and the parasitics of each corner and reads the views back
+against the sign-off of 2.1, and the abstract and Liberty views are committed
+in handoff/2.1 (``make r21-handoff-update``). Figures of 2.1 come from its
+sign-off in the release run (run record Release 2.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 2.0
+     - 2.1
+   * - VERSION
+     - 0x0D1D0200
+     - 0x0D1D0201, bits 7:0 the metal revision
+   * - Insertion delay L of core_clk, ss_100C_1v60 and ff_n40C_1v95
+     - 4.003 ns and 1.488 ns
+     - R21_L_SS ns and R21_L_FF ns
+   * - Skew of core_clk at ss
+     - 0.529 ns
+     - R21_SKEW ns
+   * - Insertion delay L of reg_clk
+     - 1.514 ns and 0.558 ns
+     - R21_REG_SS ns and R21_REG_FF ns
+   * - Power on the workload (estimate)
+     - 139.5 mW
+     - R21_POWER mW
+   * - Abstract
+     - the 199 pins of 1.0
+     - the same 199 pins (``make r21-pins``)
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+The base layers of 2.1 are every layer up to and including li1 (wells,
+diffusion, poly, contacts and li1), since the cells' pins are drawn on li1. A
+metal-only change may touch mcon, met1 to met4, their vias, and met5 only where
+the power grid allows. It must start from the released layout:
+``x8/release_2_1.digest`` holds a digest of the routed layout's components
+(cells, masters, places, orientations and fill cells), and ``make
+r21-digest`` fails on a rebuild that differs from it, so an ECO of 2.1 is run
+only after that target passes.
+
+Spare cells stand in 73 clusters, each of 17 cells named
+``spare_NN_KIND_I`` with NN the cluster's number:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Master
+     - Pins as released
+   * - ``spare_NN_flop_0``, ``_1``
+     - sky130_fd_sc_hd__sdfrtp_2
+     - CLK on a leaf of the ungated core_clk tree, RESET_B high, D, SCD and
+       SCE low, Q open
+   * - ``spare_NN_nand2_0`` to ``_2``, ``spare_NN_nor2_0`` to ``_2``
+     - sky130_fd_sc_hd__nand2_2, nor2_2
+     - inputs low, output open
+   * - ``spare_NN_inv_0``, ``_1``, ``spare_NN_buf_0``
+     - sky130_fd_sc_hd__inv_2, buf_2
+     - input low, output open
+   * - ``spare_NN_mux2_0``, ``_1``, ``spare_NN_xor2_0``
+     - sky130_fd_sc_hd__mux2_2, xor2_2
+     - inputs low, output open
+   * - ``spare_NN_a21oi_0``, ``spare_NN_o21ai_0``
+     - sky130_fd_sc_hd__a21oi_2, o21ai_2
+     - inputs low, output open
+   * - ``spare_NN_tie``
+     - sky130_fd_sc_hd__conb_1
+     - LO on net ``spare_NN_low``, HI on ``spare_NN_high``
+
+Every flip-flop of the design lies within 250 um of a cluster's centre. A
+fix that uses a spare gate cuts its inputs from the tie net and wires them to
+the logic. A fix that uses a spare flip-flop also cuts its scan input from the
+tie net and inserts it into a chain: its scan input from a neighbour on the
+chain, its Q to the scan input that the neighbour's Q fed, and its scan enable
+to the scan_en tree, so that full scan is kept. The spare flip-flops' clock is
+already balanced, and their reset is on the tie cell until a fix needs it.
+
+The metal revision is eight tie cells ``u_cfg_regs.u_metal_revision.g_bit[i].u_tie``
+(sky130_fd_sc_hd__conb_1), in one row beside the read multiplexer of cfg_regs.
+Bit i reads 1 where the HI output drives the bit's net and 0 where the LO
+output does; 2.1 has bit 0 on HI and the others on LO. A metal-only release
+moves those wires.
+
+.. include:: spare_clusters.rst
+
 Boot sequence
 -------------
 

@@ -778,3 +778,80 @@ The sustained workload of 2.0 (test=workload) has rows of mixed density with
 full rows after sparse ones, and no sequence of the first kind (Dot-ID decoder
 verification, Release 2.0).
 
+
+Release 2.1
+-----------
+
+Release 2.1 is the eight-lane grade laid out again for production, so that a
+later functional fix can be made in metal and vias alone. Its function is that
+of release 2.0 except VERSION, which reads 0x0D1D0201. Its source is the tree
+of 2.0 with the patch ``x8/release_2_1.patch``, applied to a copy by ``make
+r21-source``.
+
+VERSION[7:0] is the metal revision. The module metal_revision in cfg_regs
+takes the value as a parameter, and in synthesis each of its eight bits is a
+wire to the HI or the LO output of a tie cell of its own
+(sky130_fd_sc_hd__conb_1), so the read multiplexer never folds it. A
+metal-only change renumbers the release by moving those wires. The layout holds
+the eight cells from repair and from the tie fanout repair, and stands them in
+one row beside the gates of the read multiplexer that they feed. In simulation
+the module is a plain assignment of its parameter.
+
+The layout holds spare cells in clusters of 17: two scan flip-flops with reset
+(sky130_fd_sc_hd__sdfrtp_2), three NAND2, three NOR2, two inverters, two
+MUX2, one XOR2, one A21OI, one O21AI and one buffer, all of drive 2, and one
+tie cell. Every spare has the name prefix ``spare_`` and its cluster's number
+(``spare_07_nand2_1``, ``spare_07_tie``). Every input is tied, through the
+cluster's tie cell, and every output is open. The spare flip-flops hang on the
+ungated core_clk tree as sinks that the tree balances, their reset is held high
+(inactive), and their scan enable, scan input and data input are tied low, so
+that they stand outside the chains. A fix that uses one stitches it into a
+chain in metal (scan input from a neighbour on the chain, its output to the
+next flip-flop's scan input, scan enable to scan_en), so full scan is kept.
+
+The clusters stand on a grid that puts every point of the standard-cell area
+within 245 um (Manhattan) of a cluster's centre, so that every flip-flop is
+within 250 um of one. A row of clusters in the middle of a band of height b
+reaches every point of the band with a spacing of 2 (245 - b/2) um. Each
+channel along x takes the number of bands that needs the fewest clusters, and
+odd rows stand half a spacing off the even ones. The strips beside the macro
+rows take a cluster wherever the channels leave a point out of reach, and each
+gap between two macros of a row takes one at its centre, because repair and
+legalisation put flip-flops there.
+
+.. list-table:: Spare grid of release 2.1 (flow log of run Release 2.1)
+   :header-rows: 1
+
+   * - Region
+     - Height
+     - Clusters
+   * - North strip
+     - 244 um
+     - 13, one row
+   * - Middle channel
+     - 352 um
+     - 23, one row
+   * - South-west region
+     - 573 um
+     - 17, two rows
+   * - Strip above the keep-out
+     - 80 um
+     - 4, one row
+   * - West and east strips beside the macro rows
+     - 157 and 295 um wide
+     - 8
+   * - Gaps between macros
+     - 60 and 100 um wide
+     - 8
+
+The 73 clusters hold 1,241 cells, 2.8% of the 44,536 cells of synthesis. The
+estimate of about 45 clusters assumed that a cluster's reach covers a diamond
+of 0.125 mm2; the channels are too low for that, and the gaps between macros
+add eight. A spare gate of drive 2 that drives 250 um of wire is estimated to
+add about 0.3 ns at ss, a figure that no run has measured.
+
+The clusters are created after the first global placement, once the chains
+are stitched, so that no chain takes a spare, and are legalised with the tie
+cells' padding. They are then held FIRM, and the spare gates, tie cells and tie
+nets are kept from repair (dont_touch). The spare flip-flops carry no
+dont_touch, which would stop the tree builder.

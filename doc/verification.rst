@@ -289,6 +289,61 @@ builder, at rows 7, 10, 15 and 18. With the builder of 2.0 one wait of 6
 cycles is left, at row 18, where the band is full and the next full row closes
 late.
 
+Release 2.1
+-----------
+
+Release 2.1 reads VERSION as 0x0D1D0201 and is otherwise the function of 2.0.
+Its patch ``x8/release_2_1.patch`` is applied after those of 1.1 and 2.0 by
+``make r21-source``, in build/r21/source. The model and the five scripts that
+read VERSION change with it, and the bench is that of 1.x, unchanged. The RTL
+of metal_revision is a plain assignment of its parameter, so no kit model
+enters the simulation; synthesis reads its cell view with the eight tie cells,
+and the equivalence checks compare that netlist with the RTL.
+
+The layout of 2.1 adds three own checks, run by ``make r21-checks`` on the
+routed layout beside those of 2.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+     - Bad input it must fail on
+   * - ``check-spares``
+     - count and kinds of every cluster, at most 3% of the cells of synthesis;
+       every spare placed outside the keep-out and the macros' halos; every
+       input tied to its cluster's tie cell, resets high, scan enable, scan and
+       data inputs low; every output open; each spare flip-flop an
+       sdfrtp_2, FIRM, on a leaf of the ungated core_clk tree; every flip-flop
+       of the design within 250 um (Manhattan) of a cluster's centre
+     - ``check-spares-case``: input A of the first spare NAND2 left floating
+   * - ``check-revision``
+     - eight conb_1 cells, each with one output used on a net of its own, giving
+       the revision of the RTL package; one group beside the gates they feed;
+       the register test reading VERSION against the model on the RTL and on
+       the routed netlist
+     - none of its own; the RTL package, the cases and the netlist are read
+       separately, so a revision that differs in any one of them fails
+   * - ``r21-digest``
+     - the components of the routed layout (cells, masters, places,
+       orientations, fill cells) against the digest committed at release
+     - ``r21-digest-case``: one placed cell moved by one site
+
+The scan and floorplan checks set flip-flops with the prefix ``spare_`` aside
+and still fail on any other flip-flop off a chain.
+
+Mutant survivor 103 (port-1 chip select of u_pattern_b0_hi held active) is
+proved unobservable in functional mode by ``make prove-port1-select`` on the
+RTL of 2.1 (formal/prove_port1_select.sh). The proof is a miter of the issue
+unit and reset synchronizer, shared, and two copies of bank 0 high's wrapper,
+lane 4 and the merge, one with the mutant, with an abstract macro that returns
+a free word at every read. It shows by k-induction (depth 10) that results,
+latencies, port-0 data and the port-1 words and candidates that lane 4 takes
+are equal in both copies, from any input sequence after a core reset. A cover
+task reaches a result of lane 4 after an extra read of the mutant. The proof
+takes about 30 s, and ``make prove-port1-select-case`` must fail, on a copy
+whose issue unit selects port 1 for the first batch of a dot only.
+
 Known weaknesses
 ----------------
 
@@ -315,10 +370,16 @@ Known weaknesses
   rule rests on a timing estimate of relaxation (14 cycles, and a margin of 32
   cycles for write-backs), which must be measured again if the RTL of
   relaxation or the store changes.
-* Mutant survivor 103 of 2.0 holds the port-1 chip select of
-  u_pattern_b0_hi active in every cycle. By reasoning it changes only reads
-  whose data no lane takes, so no bench run can show it at the ports, but no
-  proof of that was run.
+* The proof of survivor 103 covers functional mode only. With test_mode high
+  every chip select is off and the capture gates stay open, so lane 4 takes
+  what the macro last read, which differs under the mutant; the specification
+  leaves scoring in test mode open, and no bench run scores while test_mode is
+  high. The proof leaves relaxation, egress and the ports out (relaxation reads
+  result_data only with result_valid, by reading its RTL), and that the
+  mutated net reaches lane 4 alone rests on reading the top level.
+* The bad input of the proof of survivor 109 (store_takes_early) fails only in
+  the induction step, with no trace from reset, so it shows that the proof can
+  fail but not a real counterexample.
 * test=counters (release 1.1) places its beat in the clear's cycle by a fixed
   distance from the rise of cfg_req, 8 falling core_clk edges: two reg_clk
   edges in cfg_port, two synchronizer stages and access_valid, at 12.5 and

@@ -37,6 +37,25 @@ dot_id_decoder-release_1_1,setup_slack_ns,1.63742
 dot_id_decoder-release_1_1,synth_cells,40791
 dot_id_decoder-release_1_1,timed_endpoints,58275
 dot_id_decoder-release_1_1,wire_length_um,3.97431e+06
+dot_id_decoder-release_2_1,bench_dot_latency_max,500
+dot_id_decoder-release_2_1,bench_dot_latency_min,159
+dot_id_decoder-release_2_1,bench_score_cycles_per_dot,1.992
+dot_id_decoder-release_2_1,bench_score_lanes,8
+dot_id_decoder-release_2_1,bench_score_latency,8
+dot_id_decoder-release_2_1,cell_area_um2,773835
+dot_id_decoder-release_2_1,core_area_um2,6.30734e+06
+dot_id_decoder-release_2_1,die_area_um2,6.36029e+06
+dot_id_decoder-release_2_1,excepted_endpoints,9334
+dot_id_decoder-release_2_1,exceptions,20
+dot_id_decoder-release_2_1,hold_slack_ns,0.09526
+dot_id_decoder-release_2_1,max_delays_ns,102.5
+dot_id_decoder-release_2_1,period_ns,12.5
+dot_id_decoder-release_2_1,power_mw,140.154
+dot_id_decoder-release_2_1,score_throughput,15.936
+dot_id_decoder-release_2_1,setup_slack_ns,1.54279
+dot_id_decoder-release_2_1,synth_cells,44526
+dot_id_decoder-release_2_1,timed_endpoints,64477
+dot_id_decoder-release_2_1,wire_length_um,4.34059e+06
 dot_id_decoder-x8,bench_dot_latency_max,500
 dot_id_decoder-x8,bench_dot_latency_min,159
 dot_id_decoder-x8,bench_score_cycles_per_dot,1.992

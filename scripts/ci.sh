@@ -48,17 +48,21 @@ step eco-saturation-bad-input make --no-print-directory eco-saturation-rtl-case
 step eco-term-mutants make --no-print-directory eco-term-mutants
 step eco-term-mutants-bad-input make --no-print-directory eco-term-mutants-case
 
-# release 2.0 from its patched copy: model, bench, and the flow through placement
+# release 2.0: its patch still applies to the tree
 step x8-source make --no-print-directory x8-source
-step x8-model python3 -m unittest discover -s build/x8/source/model
-step x8-model-cases python3 build/x8/source/model/make_cases.py --check
-step x8-bench signoff run -j 8 signoff/dot_id_decoder_x8.toml --only lock,design,bench --out build/signoff/x8_bench
-step x8-flow make --no-print-directory x8-place
-step x8-flow-constraints make --no-print-directory x8-check-flow
-step x8-equivalence make --no-print-directory x8-equiv
-step x8-early make --no-print-directory x8-early
-step x8-floorplan make --no-print-directory x8-check-floorplan
-step x8-scan make --no-print-directory x8-check-scan
+
+# release 2.1 from its patched copy: model, bench, and the flow through placement with the
+# spare clusters and the metal revision cells
+step r21-source make --no-print-directory r21-source
+step r21-model python3 -m unittest discover -s build/r21/source/model
+step r21-model-cases python3 build/r21/source/model/make_cases.py --check
+step r21-bench signoff run -j 8 signoff/dot_id_decoder_2_1.toml --only lock,design,bench --out build/signoff/r21_bench
+step r21-flow make --no-print-directory r21-place
+step r21-flow-constraints make --no-print-directory r21-check-flow
+step r21-equivalence make --no-print-directory r21-equiv
+step r21-early make --no-print-directory r21-early
+step r21-floorplan make --no-print-directory r21-check-floorplan
+step r21-scan make --no-print-directory r21-check-scan
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

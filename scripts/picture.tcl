@@ -8,5 +8,24 @@ set hidden {"Nets/Power" "Nets/Ground" "Instances/Physical/*"}
 if {![info exists ::env(PICTURE_ROUTING)] || !$::env(PICTURE_ROUTING)} {
     lappend hidden "Nets/Signal" "Nets/Clock"
 }
+# a picture of some cells alone, such as the spare clusters: every other standard cell is
+# dropped from this session, and the macros stay
+# dropped from this session, the macros stay, and each kept cell gets a met1 obstruction of 30 um
+# around it, since cells are far below a pixel
+if {[info exists ::env(PICTURE_ONLY)]} {
+    set block [ord::get_db_block]
+    set margin [ord::microns_to_dbu 15]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        if {![string match $::env(PICTURE_ONLY) [$inst getName]]} {
+            odb::dbInst_destroy $inst
+            continue
+        }
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer met1] [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+    }
+}
+
 set options [concat {*}[lmap control $hidden { list -display_option [list $control false] }]]
 save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE)
