@@ -6,4 +6,8 @@ foreach bterm [$block getBTerms] {
         odb::dbBTerm_destroy $bterm
     }
 }
+
+# clock gate clones folded back into their gates, where the layout has any
+source scripts/fold_gate_clones.tcl
+
 write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1} $::env(NETLIST_OUT)

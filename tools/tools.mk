@@ -23,6 +23,8 @@ endef
 
 # layout
 ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE)
+# routed clock tree evened out by the router's own step, in layouts whose route hook asks for it
+export ROUTED_CLOCK_TCL = tools/routed_clock.tcl
 
 # equivalence of the placed netlist with the RTL
 EQUIV_CMD = tools/equiv.sh
