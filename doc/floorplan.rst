@@ -352,3 +352,25 @@ channel beside the merge, west of the keep-out.
 
 The nine chains are those of 1.x: eight core_clk chains of 1,867 or 1,868
 flip-flops and the reg_clk chain of 87.
+
+Release 2.1
+-----------
+
+Release 2.1 keeps the floorplan, macro places, grid, supply pins and pins of
+2.0. Its placement adds 73 spare clusters, which stand in the standard-cell
+area on the grid derived in the specification (Release 2.1): one row of 13 in
+the north strip, one row of 23 in the middle channel, two staggered rows of 8
+and 9 in the south-west region, four in the strip above the keep-out, eight in
+the west and east strips beside the macro rows, and one at the centre of each
+of the eight gaps between macros. No cluster stands in the keep-out or a
+macro's halo, and the farthest flip-flop lies 238.7 um from a cluster's centre
+(spare check of the routed layout). The eight metal revision cells stand in
+one group at (1,115, 1,262) um in the middle channel, 72 um from the centre of
+the read multiplexer gates they feed.
+
+The clusters and revision cells are FIRM from the first placement on, so the
+later placement, the tree and repair place around them. Placed timing at ss was
++1.187 ns of setup before the tree, against +1.202 ns for 2.0, and the flow's
+global route after the tree ended 11 tracks over on 9 edges, each with free
+tracks, against 7 on 7 for 2.0. The picture runs/release_2_1/placed_spares.png
+shows the clusters alone beside the macros.

@@ -216,7 +216,8 @@ to the scan_en tree, so that full scan is kept. The spare flip-flops' clock is
 already balanced, and their reset is on the tie cell until a fix needs it.
 
 The metal revision is eight tie cells ``u_cfg_regs.u_metal_revision.g_bit[i].u_tie``
-(sky130_fd_sc_hd__conb_1), in one row beside the read multiplexer of cfg_regs.
+(sky130_fd_sc_hd__conb_1), in one group of about 19 by 11 um at (1,115, 1,262)
+um, beside the read multiplexer of cfg_regs.
 Bit i reads 1 where the HI output drives the bit's net and 0 where the LO
 output does; 2.1 has bit 0 on HI and the others on LO. A metal-only release
 moves those wires.

@@ -193,7 +193,7 @@ write.
      - VERSION
      - R
      - 0x0D1D0101
-     - block identity, 0x0D1D0100 in release 1.0
+     - block identity; each release's value is under Releases
    * - 0x001
      - CONTROL
      - RW
@@ -313,11 +313,12 @@ back the value last written, zero-extended. The active copies are not readable.
 Releases
 ~~~~~~~~
 
-The register behaviour above is that of releases 1.1 and 2.0. Release 1.0
-differs in two registers only. Release 2.0, the eight-lane grade, scores a dot
-every 2 cycles where 1.x takes 4, so dots pass through the band sooner, and
-VERSION tells the grades apart. The ports, port timing, register map and every
-other register are the same in all three.
+The register behaviour above is that of releases 1.1, 2.0 and 2.1. Release
+1.0 differs in two registers only. Releases 2.0 and 2.1, the eight-lane grade,
+score a dot every 2 cycles where 1.x takes 4, so dots pass through the band
+sooner, and VERSION tells the grades and releases apart. In 2.1 VERSION[7:0]
+is the metal revision, which a metal-only release changes. The ports, port
+timing, register map and every other register are the same in all four.
 
 .. list-table::
    :header-rows: 1
@@ -326,19 +327,23 @@ other register are the same in all three.
      - Release 1.0
      - Release 1.1
      - Release 2.0
+     - Release 2.1
    * - VERSION
      - 0x0D1D0100
      - 0x0D1D0101
      - 0x0D1D0200
+     - 0x0D1D0201
    * - COUNT_RANGE, COUNT_LATE, COUNT_FULL, COUNT_UNSCORED, COUNT_DOTS_OUT,
        COUNT_FRAMES
      - wrap from 0xFFFF to 0
      - hold at 0xFFFF until a write clears them
      - as 1.1
+     - as 1.1
    * - SCORE_LATENCY, with no table write during scoring
      - 9 cycles (four lanes)
      - as 1.0
      - 8 cycles (eight lanes)
+     - as 2.0
 
 Requests that meet
 ------------------

@@ -793,8 +793,9 @@ takes the value as a parameter, and in synthesis each of its eight bits is a
 wire to the HI or the LO output of a tie cell of its own
 (sky130_fd_sc_hd__conb_1), so the read multiplexer never folds it. A
 metal-only change renumbers the release by moving those wires. The layout holds
-the eight cells from repair and from the tie fanout repair, and stands them in
-one row beside the gates of the read multiplexer that they feed. In simulation
+the eight cells from repair and from the tie fanout repair, and stands them as one group (about 19
+by 11 um after legalisation) beside the gates of the read multiplexer that they
+feed. In simulation
 the module is a plain assignment of its parameter.
 
 The layout holds spare cells in clusters of 17: two scan flip-flops with reset
@@ -855,3 +856,13 @@ are stitched, so that no chain takes a spare, and are legalised with the tie
 cells' padding. They are then held FIRM, and the spare gates, tie cells and tie
 nets are kept from repair (dont_touch). The spare flip-flops carry no
 dont_touch, which would stop the tree builder.
+
+The clock tree of 2.1 corrects two causes found in the tree of 2.0 (run record
+Clock tree of release 2.1). Before the tree is built, every clock gate whose
+registers span more than 400 um is cloned, its registers are split by place
+into groups that fit, and each clone stands at the centre of its group with
+the gate's own enable, test enable and clock, so no gated branch spans the
+die. After detailed routing the tree is evened out against the slow corner's
+extraction, because routing moves its branches by different amounts. The
+equivalence check of the routed netlist folds the clones back into their
+gates, once their inputs are seen to come from the same sources.

@@ -368,6 +368,19 @@ dot_in_ready rose after the core reset". With register writes ignored for 31
 core cycles after a core reset, it reports "read of 001 gave 00000000, expected
 00000001, because the write was acknowledged only after the core reset".
 
+Survivor 103 of the eight-lane grade
+------------------------------------
+
+The mutant check of 2.0 and 2.1 leaves survivor 103, the port-1 chip select of
+u_pattern_b0_hi held active (``rtl/sram_256x32.sv:26``), which no bench run
+shows at the ports. ``make prove-port1-select`` proves on the RTL of 2.1 that
+in functional mode it changes no result, latency, port-0 word, or port-1 word
+or candidate that lane 4 takes, from any input sequence after a core reset
+(k-induction, depth 10, about 30 s). ``make prove-port1-select-case`` fails as
+it must, at step 5 of the base case, on a copy whose issue unit selects port 1
+for the first batch of a dot only. The same proof passed on the RTL of 2.0. In
+test mode the claim does not hold (doc/verification.rst, Known weaknesses).
+
 Not checked
 -----------
 

@@ -270,6 +270,33 @@ SRAMs rest on their typical view and are estimates.
      - 0 (1.0), 7 (2.0)
      - 0, 0 and 0
      - 695,765 (1.0), 696,495 (1.1), 763,141 (2.0)
+   * - r21_attempt_1
+     - release 2.1, spare clusters, wide clock gates cloned, GDS, sign-off clocks
+     - 1.518
+     - 0
+     - 0.116
+     - 11
+     - 0 (router)
+     - not measured
+   * - r21_attempt_2
+     - attempt 1 with the non-default rule on every level of the tree, GDS, sign-off clocks
+     - 1.451
+     - 0
+     - 0.117
+     - 8
+     - 0 (router)
+     - not measured
+   * - r21_attempt_3
+     - attempt 1 with the routed tree evened out, GDS, whole sign-off
+     - 1.543 (func)
+     - 0
+     - 0.095
+     - 11
+     - 0
+     - 773,835 (sign-off cell area)
+   * - release_2_1
+     - releases 1.0, 1.1 and 2.1, GDS, whole sign-off under --release
+     - RELEASE21_ROW
 
 The records are Placed timing (first_place to place_margin), Channel mouths
 (place_margin to mouths_both), Placement density (store_builder_rtl to
@@ -282,7 +309,9 @@ stage), Release 1.1 (release_1_1, commit 62a245c, both releases from one
 clean checkout), Eight-lane trial 1 and trial 2 (x8_trial_1, x8_trial_2, on
 the eight-lane netlist with the builder of 1.x) and Eight-lane RTL freeze
 (x8_rtl_freeze, the layout of release 2.0 at commit d109944), and Release 2.0
-(release_2_0, commit d109944, all three releases from one clean checkout). The ECO runs do not route globally from scratch; their
+(release_2_0, commit d109944, all three releases from one clean checkout), Clock tree
+of release 2.1 (r21_attempt_1 to r21_attempt_3) and Release 2.1 (release_2_1, commit
+59d7cea, releases 1.0, 1.1 and 2.1 from one clean checkout). The ECO runs do not route globally from scratch; their
 overflow is that of the layout of 1.0 that they start from. In the runs that reached GDS without a
 sign-off, WNS and hold are the flow's own final report, and in the runs that
 stopped at global route they are the router's estimates there.

@@ -9,65 +9,69 @@ projector ID. It is one flat block, `dot_id_decoder`, on sky130hd at 80 MHz,
 with ten sky130_sram_1kbyte_1rw1r_32x256_8 macros: eight for the pattern table
 and two for the dot store.
 
-<img src="runs/release/routed.png" alt="routed layout of release 1.0" width="45%"> <img src="runs/release_2_0/routed.png" alt="routed layout of release 2.0" width="45%">
+<img src="runs/release/routed.png" alt="routed layout of release 1.0" width="45%"> <img src="runs/release_2_1/routed.png" alt="routed layout of release 2.1" width="45%">
 
 Routed layouts of release 1.0 (left, four lanes; 1.1 changes it by 146 cells)
-and release 2.0 (right, eight lanes, in the same footprint).
+and release 2.1 (right, eight lanes with 73 spare clusters, in the same
+footprint).
 
-**Status: releases 1.0, 1.1 and 2.0, all three signed off.** Release 2.0 is
-the eight-lane grade, commit d109944: the function of 1.1 with eight scoring
-lanes, a dot scored every 2 cycles, VERSION 0x0D1D0200, in a layout of its own
-with the footprint and pins of 1.x, so that a chip takes either grade without
-changing its floorplan (doc/integration.rst, Release 2.0). Its RTL and model
-are a patch in x8/ that make applies after the patch of 1.1 to a copy of the
-tree, and its layout is built inside that copy (runs/x8_rtl_freeze.rst,
-runs/x8_trial_1.rst, runs/x8_trial_2.rst). Release 1.1 is commit 62a245c and
-release 1.0 is commit d5d2fc6; 2.0 leaves their RTL, flow, tests and committed
-views as they are. From a clean checkout of d109944 with an empty build/ and 8
-threads, one `make signoff` rebuilt all three releases to GDS and gave SIGNOFF
-PASS for each under --release, with nothing pending and the own checks of each
-passing, in 185 minutes (runs/release_2_0.rst).
+**Status: releases 1.0, 1.1 and 2.1 signed off together; 2.0 signed off
+before them.** Release 2.1 is commit 59d7cea: the eight-lane grade of 2.0
+laid out again for metal-only changes, with 73 spare clusters that put every
+flip-flop within 250 um of one, VERSION 0x0D1D0201 whose low byte comes from
+eight tie cells, and a clock tree whose causes were read and corrected (skew
+0.277 ns against 0.529 ns in 2.0). It replaces 2.0 for the eight-lane grade
+(doc/integration.rst, Release 2.1). Its source is the tree of 2.0 with the
+patch in x8/release_2_1.patch, applied to a copy, and a digest of its layout
+is committed so that a metal-only change starts from the released base layers.
+RELEASE_RUN_SENTENCE
+
+Release 2.0 (commit d109944) is the eight-lane grade in the footprint and pins
+of 1.x, signed off by `make signoff-2.0` (runs/release_2_0.rst). Release 1.1 is
+commit 62a245c and release 1.0 is commit d5d2fc6; the later releases leave
+their RTL, flow, tests and committed views as they are.
 
 Release 1.1 makes the six event counters hold at 0xFFFF until a write clears
 them, where 1.0 wraps, and reads VERSION as 0x0D1D0101 (doc/interface.rst,
 Releases). It reaches the layout of 1.0 as a functional ECO: 66 cells copied in
 at seven roots, 80 repair buffers, 32 dead cells removed, no cell of 1.0 moved
 or resized, and 437 nets with new wires (runs/eco_1_1.rst). The views of the
-releases are in handoff/ (1.0), handoff/1.1 and handoff/2.0.
+releases are in handoff/ (1.0), handoff/1.1, handoff/2.0 and handoff/2.1.
 
 ## Targets and results
 
-Figures of 2.0 come from the release run of commit d109944
+Figures of 2.1 come from the release run of commit 59d7cea
+(runs/release_2_1.rst), those of 2.0 from the release run of commit d109944
 (runs/release_2_0.rst), those of 1.1 from the release run of commit 62a245c
 (runs/release_1_1.rst), and those of 1.0 from the release run of commit
 d5d2fc6 (runs/release.rst), unless another run is named. Figures that rest on the SRAMs' typical-only timing view are estimates.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 2.0 | Run |
-| --- | --- | --- | --- | --- | --- |
-| core_clk | 80 MHz at ss_100C_1v60 | setup +1.634 ns, hold +0.051 ns | setup +1.637 ns, hold +0.050 ns | setup +1.302 ns, hold +0.097 ns | sign-off slack |
-| Scan shift | 25 MHz | setup +17.547 ns | setup +17.547 ns | setup +16.944 ns | sign-off slack |
-| Setup and hold uncertainty | 375 ps and 50 ps | in the constraints | the same constraints | the same constraints | sign-off sdc |
-| Throughput | one dot every 16/lanes cycles; 2 cycles planned | 4 lanes, 4.000 cycles per dot, so 16.0 | the same | 8 lanes, 1.992 cycles per dot on mixed rows, so 15.9 (2.185 with the builder of 1.x) | bench test=workload, make x8-rate, x8-rate-case |
-| Scoring latency | top two within 9 cycles | 9 cycles on RTL and netlists | 9 cycles on RTL and netlists | 8 cycles on RTL and netlists | bench test=workload, make check-latency |
-| Dot latency, dot_in to dot_out | | 345 to 1217 cycles | 345 to 1217 cycles | 159 to 500 cycles (mixed-row workload) | bench test=workload, make check-latency |
-| Event counters | | wrap at 16 bits | hold at 0xFFFF until cleared, shown past 65,536 events on RTL and routed netlist, proved on cfg_regs | as 1.1 (the same RTL of cfg_regs) | make eco-saturation-*, make eco-prove |
-| Macros | ten 256x32, none of the withdrawn shape | ten | the same ten | the same ten, same names and places | make check-withdrawn, check-floorplan |
-| Cells | about 38,000 (estimate) | 40,753 at synthesis, 58,056 placed | 40,791 at synthesis, 58,170 placed | 44,800 at synthesis (15,025 flip-flops), 64,159 placed | sign-off size, placement |
-| Outline | about 1.6:1 from 46% utilization; die at most 6,361,000 um2 | 3,190.10 by 1,993.76 um (6,360,294 um2); 42.2% of the core | the same outline; 42.2% | the same outline; 47.0% at the floorplan by the own check, 43.3% of the core | make check-floorplan, sign-off goals |
-| Keep-out | south-east eighth, no cells or met1 to met4 | empty, fill included | empty (frozen placement, fill removal of 1.0, views' keep-out query) | empty (placed layout) | make check-floorplan, make views |
-| Pins | sides and order of 1.x | 199 pins | the same | the same 199 pins and shapes as 1.0 | make x8-pins |
-| Layers | signals met1 to met4, grid met4 and met5 | no signal above met4 | no signal above met4 | no signal above met4 | sign-off routing |
-| Port budgets | 5.0, 5.6 and 20 ns | met; port skew 0.092 ns | met; port skew 0.087 ns | met; port skew 0.111 ns | sign-off slack, clocks |
-| Clock tree | | skew 0.304 ns, L of core_clk 3.338 ns (ss), 1.236 ns (ff) | cells and sinks of 1.0; skew 0.291 ns, L 3.343 ns (ss), 1.237 ns (ff) | skew 0.529 ns, L 4.003 ns (ss), 1.488 ns (ff) | sign-off clocks, integration notes |
-| Scan | full scan, one chain per domain | 8 core_clk chains and the reg_clk chain of 87 | the same | 8 core_clk chains of 1,867 or 1,868 and the reg_clk chain of 87 | make check-scan, x8-checks |
-| Static IR drop | 3% per rail, shared with the chip grid | 0.52% (9.4 mV) (estimate) | 0.52% (9.4 mV) (estimate) | 0.54% (9.6 mV) (estimate) | sign-off ir |
-| Power | | 131.9 mW on the workload (estimate) | 131.9 mW (estimate) | 139.5 mW (estimate) | sign-off power |
-| DRC, LVS | clean | 0 and 0 | 0 and 0 | 0 and 0 | sign-off drc, lvs |
-| Equivalence, routed netlist | | proved equal to the RTL, scan_en at 0 | proved equal to the patched RTL, scan_en at 0 | proved equal to the eight-lane RTL, scan_en at 0 | make equiv-routed, eco-equiv-routed, x8-checks |
-| ECO | | | 146 cells added, 32 removed, 0 resized or moved, 437 nets rerouted, against goals of 300, 250 and 1,500 | | sign-off frozen, goals |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20 | sign-off coverage, mutants |
-| Hand-off views | GDS, abstract, timing models, latency | 24 of 24 slack comparisons within 9 ps | the same 199 pins as 1.0; 24 of 24 within 9 ps; SPEF of each corner | the same 199 pins as 1.0; 24 of 24 within 6 ps; SPEF of each corner | make handoff, eco-handoff, x8-handoff |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 32 checks | SIGNOFF PASS under --release, 31 checks | runs/release_1_1.rst, runs/release_2_0.rst |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Run |
+| --- | --- | --- | --- | --- | --- | --- |
+| core_clk | 80 MHz at ss_100C_1v60 | setup +1.634 ns, hold +0.051 ns | setup +1.637 ns, hold +0.050 ns | setup +1.302 ns, hold +0.097 ns | setup +1.543 ns, hold +0.095 ns | sign-off slack |
+| Scan shift | 25 MHz | setup +17.547 ns | setup +17.547 ns | setup +16.944 ns | setup +17.368 ns | sign-off slack |
+| Setup and hold uncertainty | 375 ps and 50 ps | in the constraints | the same constraints | the same constraints | the same constraints | sign-off sdc |
+| Throughput | one dot every 16/lanes cycles; 2 cycles planned | 4 lanes, 4.000 cycles per dot, so 16.0 | the same | 8 lanes, 1.992 cycles per dot on mixed rows, so 15.9 (2.185 with the builder of 1.x) | as 2.0: 8 lanes, 1.992 cycles per dot, so 15.9 | bench test=workload, make x8-rate, x8-rate-case |
+| Scoring latency | top two within 9 cycles | 9 cycles on RTL and netlists | 9 cycles on RTL and netlists | 8 cycles on RTL and netlists | 8 cycles on RTL and netlists | bench test=workload, make check-latency |
+| Dot latency, dot_in to dot_out |  | 345 to 1217 cycles | 345 to 1217 cycles | 159 to 500 cycles (mixed-row workload) | 159 to 500 cycles (mixed-row workload) | bench test=workload, make check-latency |
+| Event counters |  | wrap at 16 bits | hold at 0xFFFF until cleared, shown past 65,536 events on RTL and routed netlist, proved on cfg_regs | as 1.1 (the same RTL of cfg_regs) | as 1.1 | make eco-saturation-*, make eco-prove |
+| Macros | ten 256x32, none of the withdrawn shape | ten | the same ten | the same ten, same names and places | the same ten, same names and places | make check-withdrawn, check-floorplan |
+| Cells | about 38,000 (estimate) | 40,753 at synthesis, 58,056 placed | 40,791 at synthesis, 58,170 placed | 44,800 at synthesis (15,025 flip-flops), 64,159 placed | 44,526 at synthesis (15,025 flip-flops), 63,215 placed, 1,241 of them spare (2.8%) | sign-off size, placement |
+| Outline | about 1.6:1 from 46% utilization; die at most 6,361,000 um2 | 3,190.10 by 1,993.76 um (6,360,294 um2); 42.2% of the core | the same outline; 42.2% | the same outline; 47.0% at the floorplan by the own check, 43.3% of the core | the same outline; 47.0% at the floorplan by the own check, 43.4% of the core | make check-floorplan, sign-off goals |
+| Keep-out | south-east eighth, no cells or met1 to met4 | empty, fill included | empty (frozen placement, fill removal of 1.0, views' keep-out query) | empty (placed layout) | empty (placed layout, spare check) | make check-floorplan, make views |
+| Pins | sides and order of 1.x | 199 pins | the same | the same 199 pins and shapes as 1.0 | the same 199 pins and shapes as 1.0 | make x8-pins, r21-pins |
+| Layers | signals met1 to met4, grid met4 and met5 | no signal above met4 | no signal above met4 | no signal above met4 | no signal above met4 | sign-off routing |
+| Port budgets | 5.0, 5.6 and 20 ns | met; port skew 0.092 ns | met; port skew 0.087 ns | met; port skew 0.111 ns | met; port skew 0.105 ns | sign-off slack, clocks |
+| Clock tree |  | skew 0.304 ns, L of core_clk 3.338 ns (ss), 1.236 ns (ff) | cells and sinks of 1.0; skew 0.291 ns, L 3.343 ns (ss), 1.237 ns (ff) | skew 0.529 ns, L 4.003 ns (ss), 1.488 ns (ff) | skew 0.277 ns, L of core_clk 3.772 ns (ss), 1.402 ns (ff); L at ss above 1.1, open | sign-off clocks, integration notes, runs/clock_tree_2_1.rst |
+| Scan | full scan, one chain per domain | 8 core_clk chains and the reg_clk chain of 87 | the same | 8 core_clk chains of 1,867 or 1,868 and the reg_clk chain of 87 | as 2.0; 146 spare flip-flops outside the chains | make check-scan, x8-checks, r21-checks |
+| Static IR drop | 3% per rail, shared with the chip grid | 0.52% (9.4 mV) (estimate) | 0.52% (9.4 mV) (estimate) | 0.54% (9.6 mV) (estimate) | 0.52% (9.4 mV) (estimate) | sign-off ir |
+| Power |  | 131.9 mW on the workload (estimate) | 131.9 mW (estimate) | 139.5 mW (estimate) | 140.2 mW (estimate) | sign-off power |
+| DRC, LVS | clean | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off drc, lvs |
+| Equivalence, routed netlist |  | proved equal to the RTL, scan_en at 0 | proved equal to the patched RTL, scan_en at 0 | proved equal to the eight-lane RTL, scan_en at 0 | proved equal to the RTL of 2.1, scan_en at 0, clock gate clones folded back | make equiv-routed, eco-equiv-routed, x8-checks, r21-checks |
+| ECO |  |  | 146 cells added, 32 removed, 0 resized or moved, 437 nets rerouted, against goals of 300, 250 and 1,500 |  | laid out for metal-only ECOs: 73 spare clusters within 250 um of every flip-flop, eight revision tie cells, layout digest | sign-off frozen, goals; make r21-checks, r21-digest |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20 | sign-off coverage, mutants |
+| Hand-off views | GDS, abstract, timing models, latency | 24 of 24 slack comparisons within 9 ps | the same 199 pins as 1.0; 24 of 24 within 9 ps; SPEF of each corner | the same 199 pins as 1.0; 24 of 24 within 6 ps; SPEF of each corner | the same 199 pins as 1.0; SPEF of each corner; read back | make handoff, eco-handoff, x8-handoff, r21-handoff |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 32 checks | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release | runs/release_1_1.rst, runs/release_2_0.rst, runs/release_2_1.rst |
 
 ## Closed and open
 
@@ -86,8 +90,15 @@ count, and its views. For release 2.0: the eight-lane model and mixed-row
 workload, the builder that runs ahead of scoring (review finding X3, seen on
 the builder of 1.x), the RTL freeze, two trial floorplans to global route and
 the layout in the footprint with the pins of 1.0 (X2), the nine chains of 1.x
-(X1), its own checks, its committed views read back, and the release run of
-all three releases.
+(X1), its own checks, its committed views read back, and its release run. For
+release 2.1: the metal revision from eight tie cells, 73 spare clusters on a
+grid from the channels' heights with every flip-flop within 250 um (M1), spare
+scan flip-flops outside the chains that the scan and floorplan checks accept
+by prefix (M2), spare flip-flops held FIRM as balanced sinks of the tree (M3),
+the layout digest and its check (M4), the reading of the tree of 2.0 and three
+attempts on it with the skew of 1.1 met, the proof of mutant survivor 103, its
+own checks with their bad inputs, its views read back, and the release run of
+1.0, 1.1 and 2.1 side by side.
 
 Open:
 
@@ -101,10 +112,22 @@ Open:
 - the port-1 lanes of 2.0 stand in the middle channel, not in the north and
   south channels as planned, because regions that held them there routed worse
   (runs/x8_trial_2.rst); their capture flip-flops stand at the pins;
-- mutant survivors: the two of 1.x, each shown by a proof to change nothing
-  at the ports in functional mode (runs/mutants.rst), and survivor 103 of 2.0,
-  the port-1 chip select of u_pattern_b0_hi held active, which by reasoning
-  changes only reads that no lane takes, with no proof run;
+- the insertion delay of core_clk in 2.1 is 3.772 ns at ss, above the goal of
+  1.1's 3.343 ns after three attempts; the best of them reached 3.500 ns at a
+  skew of 0.378 ns, and the length of the tree that the eight-lane placement
+  gives limits it (runs/clock_tree_2_1.rst);
+- 2.1 needed 73 spare clusters against the plan's estimate of about 45, within
+  the 3% bound, because the channels are too low for a cluster's reach and the
+  gaps between macros take one each (doc/plan.rst, Release 2.1);
+- the fold of clock gate clones before the routed equivalence check refuses a
+  clone whose sources differ from its gate's, but no bad input has been run
+  through it;
+- release 2.0 is signed off by `make signoff-2.0` and was not signed off again
+  in the release run of 2.1;
+- mutant survivors: the two of 1.x and survivor 103 of the eight-lane grade
+  (the port-1 chip select of u_pattern_b0_hi held active), each shown by a
+  proof to change nothing at the ports in functional mode (runs/mutants.rst,
+  `make prove-port1-select`), not in test mode;
 - mutants of the hold term of 1.1 that only a full count shows pass every
   bench run, and are caught by the proof and the full count (`make
   eco-term-mutants`), which run outside the sign-off command;
@@ -129,10 +152,10 @@ Open:
 
 ## Use
 
-    make ci            # what CI runs: functional sign-off checks, the flow through placement, equivalence, early sign-off, floorplan checks, the bench, proof, full count and term mutants of release 1.1, and the model, bench and flow through placement of release 2.0
+    make ci            # what CI runs: functional sign-off checks, the flow through placement, equivalence, early sign-off, floorplan checks, the bench, proof, full count and term mutants of release 1.1, the patch of release 2.0, and the model, bench and flow through placement of release 2.1
     make place         # synthesis, floorplan, placement in build/flow/base
     make cases         # regenerate the bench scripts from the reference model
-    make signoff       # all three releases: every stage to GDS, the ECO, the views, the three sign-off runs and the own checks (outside CI)
+    make signoff       # releases 1.0, 1.1 and 2.1 side by side: every stage to GDS, the ECO, the views, the three sign-off runs and the own checks (outside CI)
     make views         # abstract LEF, Liberty per corner and plain SDC per mode in build/handoff
     make handoff       # the views with GDS, netlist and SPEF in build/handoff, then make check-handoff
     make handoff-update  # copy the built LEF and Liberty into handoff/, where they are committed
@@ -161,6 +184,16 @@ Open:
     make x8-rate-frames          # release 2.0: the rate on twelve more frames drawn under the workload's rules
     make x8-pins       # release 2.0: the abstract's pins against those of 1.0 (x8-pins-case: one moved, must fail)
     make x8-picture RECORD=NAME  # release 2.0: placed picture and congestion map of a trial in runs/NAME
+    make signoff-2.0   # release 2.0: its layout, views, sign-off and own checks (outside CI)
+    make r21-source    # release 2.1: the patches of 1.1, 2.0 and 2.1 applied to a copy of the tree in build/r21/source
+    make r21-gds       # release 2.1: any target of the tree's make file, run inside the copy (r21-place, r21-views, ...)
+    make r21-checks    # release 2.1: routed proof, scan, reset, latency, floorplan, spare cells and metal revision, with their bad inputs
+    make r21-handoff   # release 2.1: views, GDS, netlist and SPEF of each corner, read back
+    make r21-handoff-update      # copy the built LEF and Liberty of 2.1 into handoff/2.1/
+    make r21-digest    # release 2.1: the layout against the committed digest of its base layers (r21-digest-case: one cell moved, must fail)
+    make r21-digest-update       # release 2.1: write the digest, at release only
+    make prove-port1-select      # proof that mutant survivor 103 changes nothing (outside CI; -case must fail)
+    make r21-picture RECORD=NAME # release 2.1: spare clusters and routed layout pictures in runs/NAME
 
 The test command is `make ci`. `build/` may be a link to a cache folder.
 
@@ -181,3 +214,4 @@ which also says which tool runs each step.
 - [runs/runs.rst](runs/runs.rst): the table of runs and their records
 - [runs/eco_1_1.rst](runs/eco_1_1.rst) and [runs/release_1_1.rst](runs/release_1_1.rst): the ECO and the release run of 1.1
 - [runs/x8_rtl_freeze.rst](runs/x8_rtl_freeze.rst), [runs/x8_trial_1.rst](runs/x8_trial_1.rst) and [runs/x8_trial_2.rst](runs/x8_trial_2.rst): the eight-lane RTL freeze and the trial floorplans of 2.0
+- [runs/clock_tree_2_1.rst](runs/clock_tree_2_1.rst) and [runs/release_2_1.rst](runs/release_2_1.rst): the clock tree and the release run of 2.1
