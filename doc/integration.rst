@@ -152,16 +152,16 @@ sign-off in the release run (run record Release 2.1).
      - 0x0D1D0201, bits 7:0 the metal revision
    * - Insertion delay L of core_clk, ss_100C_1v60 and ff_n40C_1v95
      - 4.003 ns and 1.488 ns
-     - R21_L_SS ns and R21_L_FF ns
+     - 3.772 ns and 1.402 ns
    * - Skew of core_clk at ss
      - 0.529 ns
-     - R21_SKEW ns
+     - 0.277 ns
    * - Insertion delay L of reg_clk
      - 1.514 ns and 0.558 ns
-     - R21_REG_SS ns and R21_REG_FF ns
+     - 1.173 ns and 0.431 ns
    * - Power on the workload (estimate)
      - 139.5 mW
-     - R21_POWER mW
+     - 140.2 mW
    * - Abstract
      - the 199 pins of 1.0
      - the same 199 pins (``make r21-pins``)

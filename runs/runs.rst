@@ -296,7 +296,12 @@ SRAMs rest on their typical view and are estimates.
      - 773,835 (sign-off cell area)
    * - release_2_1
      - releases 1.0, 1.1 and 2.1, GDS, whole sign-off under --release
-     - RELEASE21_ROW
+     - not ended at this commit
+     -
+     -
+     -
+     -
+     -
 
 The records are Placed timing (first_place to place_margin), Channel mouths
 (place_margin to mouths_both), Placement density (store_builder_rtl to
