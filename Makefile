@@ -186,17 +186,24 @@ check-withdrawn: place
 	@echo "no netlist, layout or kit view holds $(WITHDRAWN)"
 
 # whole sign-off of each release: release 1.0 from its routed layout, release 1.1 from the
-# ECO on that layout, and release 2.1 from its own layout, side by side, each followed by the
+# ECO on that layout, and release 2.1 from its own layout, each followed by the
 # proof of its routed netlist against its RTL and the own checks on that netlist. Release 2.0
 # is signed off by make signoff-2.0.
 # The sign-off configurations name the files of the base run, of the ECO and of the eight-lane
 # builds. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
-# The three sign-offs fit in memory side by side at SIGNOFF_JOBS checks each.
+# Two sign-offs run side by side: with all three at once the 48 GB of the machine ran out
+# (release run Release 2.1), so 1.1 follows 1.0 in the lane of 1.x.
 FINAL_DEF = $(RESULTS)/6_final.def
 SIGNOFF_JOBS = 4
-.PHONY: signoff layouts-1.x signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1
+.PHONY: signoff signoff-1.x layouts-1.x signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1
 signoff:
-	$(MAKE) --no-print-directory -k -j3 signoff-1.0 signoff-1.1 signoff-2.1
+	$(MAKE) --no-print-directory -k -j2 signoff-1.x signoff-2.1
+
+signoff-1.x:
+	@status=0; \
+	$(MAKE) --no-print-directory -j1 signoff-1.0 || status=1; \
+	$(MAKE) --no-print-directory -j1 signoff-1.1 || status=1; \
+	exit $$status
 
 # the layouts of 1.0 and 1.1 are built one stage at a time
 layouts-1.x:
