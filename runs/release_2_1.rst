@@ -19,7 +19,15 @@ The sign-off of 1.1 did not end: the machine ran out of its 48 GB with three
 sign-offs at once, and the kernel killed a process of it (``Out of memory:
 Killed process 9813 (python3) ... anon-rss:11622032kB``), so make stopped that
 lane (``eco-signoff ... Killed``). The own checks of 1.1, which run in the lane
-of 1.0, all passed. RELEASE_1_1_RERUN
+of 1.0, all passed. ``make signoff-1.1
+NUM_CORES=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` in the same checkout then
+kept every built stage (inputs unchanged) and ran the sign-off of 1.1 alone in
+53 minutes, with exit 0::
+
+    SIGNOFF PASS dot_id_decoder-release_1_1: 32 passed; not applicable: levels, faults
+
+So all three releases are signed off from the one clean checkout of 59d7cea,
+in two invocations of make rather than one.
 
 The make file now runs two sign-offs side by side, 1.0 and then 1.1 in one
 lane and 2.1 in the other, as the development build of 2.1 and the release

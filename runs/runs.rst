@@ -296,12 +296,12 @@ SRAMs rest on their typical view and are estimates.
      - 773,835 (sign-off cell area)
    * - release_2_1
      - releases 1.0, 1.1 and 2.1, GDS, whole sign-off under --release
-     - not ended at this commit
-     -
-     -
-     -
-     -
-     -
+     - 1.634 (1.0), 1.637 (1.1), 1.543 (2.1)
+     - 0
+     - 0.051 (1.0), 0.050 (1.1), 0.095 (2.1)
+     - 0 (1.0), 11 (2.1)
+     - 0, 0 and 0
+     - 695,765 (1.0), 696,495 (1.1), 773,835 (2.1)
 
 The records are Placed timing (first_place to place_margin), Channel mouths
 (place_margin to mouths_both), Placement density (store_builder_rtl to

@@ -24,9 +24,13 @@ eight tie cells, and a clock tree whose causes were read and corrected (skew
 (doc/integration.rst, Release 2.1). Its source is the tree of 2.0 with the
 patch in x8/release_2_1.patch, applied to a copy, and a digest of its layout
 is committed so that a metal-only change starts from the released base layers.
-At this commit the release run of 1.0, 1.1 and 2.1 from a clean checkout of
-59d7cea has not ended, and the figures of 2.1 below come from the sign-off of
-the development build of the same layout.
+From a clean checkout of 59d7cea with an empty build/ and 8 threads, `make
+signoff` rebuilt 1.0, 1.1 and 2.1 to GDS and gave SIGNOFF PASS under --release
+for 1.0 and 2.1 with the own checks of all three passing in 65 minutes; the
+sign-off of 1.1 was killed when memory ran out with three sign-offs at once
+and passed under --release in a second invocation in the same checkout (53
+minutes). The make file now runs two sign-offs side by side
+(runs/release_2_1.rst).
 
 Release 2.0 (commit d109944) is the eight-lane grade in the footprint and pins
 of 1.x, signed off by `make signoff-2.0` (runs/release_2_0.rst). Release 1.1 is
