@@ -22,7 +22,7 @@ R21_FINAL_DEF = $(abspath $(R21_RESULTS)/6_final.def)
 R21_DIGEST = x8/release_2_1.digest
 
 .PHONY: r21-source do-r21-source r21-signoff r21-checks r21-handoff r21-handoff-update r21-function r21-early \
-    r21-rate r21-pins r21-picture r21-digest r21-digest-case r21-digest-update r21-spare-table
+    r21-rate r21-pins r21-picture r21-digest r21-digest-case r21-digest-update r21-spare-table r21-fold-case
 
 r21-source:
 	@$(STAGE) $(R21_DIR)/stamps/source.sum $(R21_DESIGN) $(R21_SOURCE_INPUTS) eco/design_json.py \
@@ -92,6 +92,21 @@ r21-digest-case: r21-gds
 	cat $(R21_CHECKS)/digest_case/check.txt
 	grep "^FAIL: component .* differs from the release" $(R21_CHECKS)/digest_case/check.txt
 
+# The clone fold ahead of the proof of the routed netlist must refuse a clock gate clone
+# whose enable has moved to another net. It runs as in the equivalence netlist step, up to
+# the fold.
+R21_FOLD_CASE = $(R21_CHECKS)/fold_case
+r21-fold-case: r21-gds
+	mkdir -p $(R21_FOLD_CASE)
+	LAYOUT_LEFS="$(R21_LEFS)" CASE_DEF=$(R21_FINAL_DEF) CASE_OUT=$(R21_FOLD_CASE)/clone_enable_moved.odb \
+	    $(PNR_EXE) -exit tests/cases/clone_enable_moved.tcl > $(R21_FOLD_CASE)/clone_enable_moved.log 2>&1 \
+	    || { tail -5 $(R21_FOLD_CASE)/clone_enable_moved.log; exit 1; }
+	grep "^moved " $(R21_FOLD_CASE)/clone_enable_moved.log
+	! NETLIST_ODB=$(R21_FOLD_CASE)/clone_enable_moved.odb $(PNR_EXE) -exit scripts/run_fold.tcl \
+	    > $(R21_FOLD_CASE)/fold.txt 2>&1
+	clone=$$(sed -n "s/^moved \([^ ]*\) GATE from .*/\1/p" $(R21_FOLD_CASE)/clone_enable_moved.log); \
+	    grep -F "clock gate clone $$clone takes GATE from " $(R21_FOLD_CASE)/fold.txt
+
 # written once, at release
 r21-digest-update: r21-gds
 	python3 scripts/layout_digest.py --write $(R21_DIGEST) $(R21_FINAL_DEF)
@@ -128,3 +143,23 @@ prove-port1-select-case: r21-source
 # (make r21-checks first)
 r21-spare-table:
 	python3 scripts/spare_table.py $(R21_WORK)/checks/$(R21_RUN)_final/spares.txt doc/spare_clusters.rst
+
+# metal of every layer, li1 to met5, against the digest taken from a rebuild of the release
+# before the ECO of 2.2
+R21_METAL = x8/release_2_1.metal
+.PHONY: r21-metal r21-metal-case r21-metal-update
+r21-metal: r21-gds
+	python3 scripts/layout_digest.py --compare-metal $(R21_METAL) $(R21_FINAL_DEF)
+
+# the check must fail on a copy of the layout with one met4 segment moved by a track
+r21-metal-case: r21-gds
+	mkdir -p $(R21_CHECKS)/metal_case
+	python3 scripts/layout_digest.py --move-segment met4 $(R21_FINAL_DEF) $(R21_CHECKS)/metal_case/moved.def
+	! python3 scripts/layout_digest.py --compare-metal $(R21_METAL) $(R21_CHECKS)/metal_case/moved.def \
+	    > $(R21_CHECKS)/metal_case/check.txt
+	cat $(R21_CHECKS)/metal_case/check.txt
+	grep "^FAIL: layer met4: " $(R21_CHECKS)/metal_case/check.txt
+
+# written once, from a rebuild whose components match the release
+r21-metal-update: r21-digest
+	python3 scripts/layout_digest.py --write-metal $(R21_METAL) $(R21_FINAL_DEF)
