@@ -26,6 +26,9 @@ ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE)
 # routed clock tree evened out by the router's own step, in layouts whose route hook asks for it
 export ROUTED_CLOCK_TCL = tools/routed_clock.tcl
 
+# the wiring of an ECO's routes checked for opens before they are spliced in
+export WIRING_CHECK_TCL = tools/wiring_check.tcl
+
 # equivalence of the placed netlist with the RTL
 EQUIV_CMD = tools/equiv.sh
 
