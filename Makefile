@@ -195,9 +195,9 @@ check-withdrawn: place
 # (release run Release 2.1), so 1.1 follows 1.0 in the lane of 1.x.
 FINAL_DEF = $(RESULTS)/6_final.def
 SIGNOFF_JOBS = 4
-.PHONY: signoff signoff-1.x layouts-1.x signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1
+.PHONY: signoff signoff-1.x layouts-1.x signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.x signoff-2.1 signoff-2.2
 signoff:
-	$(MAKE) --no-print-directory -k -j2 signoff-1.x signoff-2.1
+	$(MAKE) --no-print-directory -k -j2 signoff-1.x signoff-2.x
 
 signoff-1.x:
 	@status=0; \
@@ -233,8 +233,23 @@ signoff-2.1:
 	$(MAKE) --no-print-directory -j1 r21-views
 	@status=0; \
 	$(MAKE) --no-print-directory -j1 r21-signoff || status=1; \
-	$(MAKE) --no-print-directory -j1 -k r21-checks r21-handoff r21-digest r21-digest-case r21-rate r21-pins \
-	    prove-port1-select prove-port1-select-case || status=1; \
+	$(MAKE) --no-print-directory -j1 -k r21-checks r21-handoff r21-digest r21-digest-case r21-metal r21-metal-case \
+	    r21-fold-case r21-rate r21-pins prove-port1-select prove-port1-select-case || status=1; \
+	exit $$status
+
+# 2.2 is made from the layout of 2.1 rebuilt in this checkout, so it follows 2.1 in its lane
+signoff-2.x:
+	@status=0; \
+	$(MAKE) --no-print-directory -j1 signoff-2.1 || status=1; \
+	$(MAKE) --no-print-directory -j1 signoff-2.2 || status=1; \
+	exit $$status
+
+signoff-2.2:
+	$(MAKE) --no-print-directory -j1 r22-views
+	@status=0; \
+	$(MAKE) --no-print-directory -j1 r22-signoff || status=1; \
+	$(MAKE) --no-print-directory -j1 -k r22-checks r22-handoff r22-digest r22-masks r22-layers r22-rate r22-pins \
+	    r22-claims r22-claims-21 r22-start-case || status=1; \
 	exit $$status
 
 # views for a top: abstract, Liberty of each corner and plain constraints of each mode,
@@ -466,3 +481,5 @@ prove-lookup-clear-case:
 include x8/release_2_0.mk
 
 include x8/release_2_1.mk
+
+include eco/release_2_2.mk

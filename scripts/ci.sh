@@ -64,5 +64,14 @@ step r21-early make --no-print-directory r21-early
 step r21-floorplan make --no-print-directory r21-check-floorplan
 step r21-scan make --no-print-directory r21-check-scan
 
+# release 2.2 from its patched copy: model, bench, and the new claim cases, which pass on its
+# RTL and fail on that of 2.1
+step r22-source make --no-print-directory r22-source
+step r22-model python3 -m unittest discover -s build/r22/source/model
+step r22-model-cases python3 build/r22/source/model/make_cases.py --check
+step r22-bench signoff run -j 8 signoff/dot_id_decoder_2_2.toml --only lock,design,bench --out build/signoff/r22_bench
+step r22-claims make --no-print-directory r22-claims-rtl
+step r22-claims-on-2.1 make --no-print-directory r22-claims-rtl-21
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
