@@ -606,3 +606,64 @@ hooks and the sign-off notes on ECOs and spares.
        rebuild with it. A later ECO of 2.1 starts from ``make r21-digest``.
      - ``make r21-digest`` in ``make signoff``, and ``make r21-digest-case``,
        which fails on a copy of the layout with one cell moved by one site
+
+Release 2.2 findings
+--------------------
+
+A review of the plan for release 2.2, the second-candidate claim held to
+CONF_MIN as a metal-only ECO on the routed layout of 2.1, by reading the plan,
+the release record of 2.1, the spare grid and the sign-off notes on frozen
+layers and ECOs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The digest of 2.1 holds only components. A rebuild at another thread
+       count or tool version places identically but routes differently,
+       passes the digest, and the frozen check compares 2.2 with that
+       rebuild, so the new met1 to met3 masks of 2.2 no longer meet the
+       released met4 and vias that it keeps.
+     - high
+     - A digest of the metal of 2.1, layer by layer from li1 up (wires, vias
+       and fill of 3,621,088 shapes), is committed in
+       ``x8/release_2_1.metal`` before the ECO, from a rebuild of the release
+       at 8 threads whose component digest matches. The ECO starts only after
+       ``make r22-start`` has compared both digests.
+     - ``make r22-start`` before every ECO, ``make r21-metal``, and ``make
+       r22-start-case``, which refuses a start with one met4 segment moved by
+       a track
+   * - N2
+     - A tap loads a fixed driver. The registers of relaxation are mostly
+       sdfxtp_1, which reach the 0.75 ns slew limit at about 51 fF, and a
+       200 um tap adds some 20 to 45 fF, with no resize or new buffer allowed.
+     - high
+     - Every tapped or cut net is listed before mapping with its driver, load
+       and slew at ss from the sign-off of 2.1 and the wire that a tap to each
+       of the three nearest clusters adds. The decide registers that the patch
+       taps are sdfxtp_2, the cut net is driven by an inverter, and the
+       confidence_min registers are tapped only by the cluster 57 to 69 um
+       away. The patch was judged on its global routes first; a first mapping
+       with repeaters 280 um apart and a multiplexer chain failed there
+       (159% of the slew limit, -1.289 ns of setup), the second passed.
+     - tapped-net table and global-route judgement in the ECO record
+       (``make r22-judge``); sign-off electrical, setup and hold of 2.2
+   * - N3
+     - Borderline. The known ECO recipes destroy and reroute every net whose
+       pins change, so long tapped nets first routed on met4 lose their met4
+       and via3 shapes, and a frozen list of layers written ahead fails.
+     - medium
+     - Nets that only gain a pin keep their wires, and the router adds the
+       branch; only nets that lose a pin are routed again. The patch routes on
+       met1 to met3, set from its global route, and the one tap whose net ran
+       on met4 (the buffered confidence_min[3]) was moved to the register
+       output. The frozen check holds via3, met4, via4 and met5.
+     - per-net and per-layer comparison in the ECO record (``make r22-layers``);
+       sign-off frozen; mask comparison of the streams (``make r22-masks``)
+

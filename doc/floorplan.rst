@@ -374,3 +374,12 @@ later placement, the tree and repair place around them. Placed timing at ss was
 global route after the tree ended 11 tracks over on 9 edges, each with free
 tracks, against 7 on 7 for 2.0. The picture runs/release_2_1/placed_spares.png
 shows the clusters alone beside the macros.
+
+Release 2.2
+-----------
+
+Release 2.2 changes no cell and no place of 2.1. Its new wires run on met1 to
+met3 along the middle channel, from cfg_regs at about x = 1,300 um to the decide
+stage of relaxation at about x = 2,400 um, through the clusters 22 to 30 of the
+spare grid (specification, Release 2.2). The picture
+runs/release_2_2/eco_spares.png marks the used spares and the new wires.

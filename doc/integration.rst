@@ -224,6 +224,79 @@ moves those wires.
 
 .. include:: spare_clusters.rst
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with one rule changed: a dot whose best ID is owned
+claims its second candidate only if its confidence there, ``max(1, conf1 >>
+1)``, is at least CONF_MIN, and is unlabelled otherwise (interface, Releases).
+In 1.0 to 2.1 such a dot may leave labelled with a confidence below CONF_MIN,
+so a consumer that relies on CONF_MIN as a floor takes 2.2. VERSION reads
+0x0D1D0202. Ports, pins, footprint, port budgets, clocks, scan chains and the
+power grid are those of 2.1, and 2.2 replaces 2.1 for the eight-lane grade once
+signed off. ``make r22-views`` writes its views into build/r22/work/handoff,
+``make r22-handoff`` adds the stream, the netlist and the parasitics of each
+corner and reads the views back against the sign-off of 2.2, and the abstract
+and Liberty views are committed in handoff/2.2.
+
+2.2 is a metal-only change of 2.1: the same cells in the same places, fill
+cells included. Against 2.1 its masks differ on mcon, met1, via, met2, via2 and
+met3, and li1, via3, met4, via4, met5 and every layer below li1 are those of
+2.1 (``make r22-masks``, a per-layer comparison of the two streams). It uses 43
+spare cells in clusters 22 to 30 of the middle channel, listed with every pin
+in ``eco/release_2_2_spares.tsv``, and moves the loads of revision bits 0 and
+1 to the other output of their tie cells. The spares left for a later change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - In 2.1
+     - Used by 2.2
+     - Left
+   * - sdfrtp_2
+     - 146
+     - 0
+     - 146
+   * - nand2_2
+     - 219
+     - 16
+     - 203
+   * - nor2_2
+     - 219
+     - 5
+     - 214
+   * - inv_2
+     - 146
+     - 16
+     - 130
+   * - mux2_2
+     - 146
+     - 0
+     - 146
+   * - xor2_2
+     - 73
+     - 0
+     - 73
+   * - a21oi_2
+     - 73
+     - 1
+     - 72
+   * - o21ai_2
+     - 73
+     - 1
+     - 72
+   * - buf_2
+     - 73
+     - 4
+     - 69
+
+Clusters 22 to 29 have used their inverters, and 22 to 28 their NAND2 or
+buffer repeaters, so a later change near the middle channel between x = 1,300
+and 2,450 um finds fewer of those kinds there. A later metal-only release of
+2.2 starts from its layout as 2.2 started from 2.1, with a metal digest of 2.2
+committed first.
+
 Boot sequence
 -------------
 

@@ -257,7 +257,8 @@ write.
      - CONF_MIN
      - RW
      - 0
-     - [3:0] least confidence that may claim, shadow
+     - [3:0] least confidence that may claim, shadow (for the second
+       candidate from release 2.2 on, see Releases)
    * - 0x010
      - COUNT_RANGE
      - R, write clears
@@ -313,30 +314,37 @@ back the value last written, zero-extended. The active copies are not readable.
 Releases
 ~~~~~~~~
 
-The register behaviour above is that of releases 1.1, 2.0 and 2.1. Release
-1.0 differs in two registers only. Releases 2.0 and 2.1, the eight-lane grade,
-score a dot every 2 cycles where 1.x takes 4, so dots pass through the band
-sooner, and VERSION tells the grades and releases apart. In 2.1 VERSION[7:0]
-is the metal revision, which a metal-only release changes. The ports, port
-timing, register map and every other register are the same in all four.
+The register behaviour above is that of releases 1.1, 2.0, 2.1 and 2.2.
+Release 1.0 differs in two registers only. Releases 2.0 to 2.2, the eight-lane
+grade, score a dot every 2 cycles where 1.x takes 4, so dots pass through the
+band sooner, and VERSION tells the grades and releases apart. From 2.1 on
+VERSION[7:0] is the metal revision, which a metal-only release changes. Release
+2.2 holds the claim of a dot's second candidate to CONF_MIN, so CONF_MIN bounds
+the confidence of every labelled dot; in the earlier releases a second
+candidate is claimed at ``max(1, conf1 >> 1)`` even where that is below
+CONF_MIN. The ports, port timing, register map and every other register are
+the same in all five.
 
 .. list-table::
    :header-rows: 1
 
-   * - Register
+   * - Register or rule
      - Release 1.0
      - Release 1.1
      - Release 2.0
      - Release 2.1
+     - Release 2.2
    * - VERSION
      - 0x0D1D0100
      - 0x0D1D0101
      - 0x0D1D0200
      - 0x0D1D0201
+     - 0x0D1D0202
    * - COUNT_RANGE, COUNT_LATE, COUNT_FULL, COUNT_UNSCORED, COUNT_DOTS_OUT,
        COUNT_FRAMES
      - wrap from 0xFFFF to 0
      - hold at 0xFFFF until a write clears them
+     - as 1.1
      - as 1.1
      - as 1.1
    * - SCORE_LATENCY, with no table write during scoring
@@ -344,6 +352,14 @@ timing, register map and every other register are the same in all four.
      - as 1.0
      - 8 cycles (eight lanes)
      - as 2.0
+     - as 2.0
+   * - Claim of the second candidate (specification, Pass 2)
+     - at ``max(1, conf1 >> 1)``, also below CONF_MIN
+     - as 1.0
+     - as 1.0
+     - as 1.0
+     - only where ``max(1, conf1 >> 1) >= CONF_MIN``; otherwise the dot is
+       unlabelled and nothing is claimed
 
 Requests that meet
 ------------------
@@ -371,7 +387,8 @@ Requests that meet
    * - Two dots of one frame claim one projector ID
      - The first in processing order (row, then x order within the row) owns
        it. The second takes its second candidate if that is supported and
-       free, and is unlabelled otherwise.
+       free (from release 2.2 on, also only at a confidence of at least
+       CONF_MIN), and is unlabelled otherwise.
    * - Two or three dots in one column of a row
      - Collision placement (specification, Dot store). Every placed dot
        leaves, in column order of the cells it took.

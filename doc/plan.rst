@@ -497,7 +497,8 @@ takes the first rule that applies:
      - best ID
      - conf1
      - best ID
-   * - second valid, ``s2 >= 1`` and second ID not owned
+   * - second valid, ``s2 >= 1``, second ID not owned and
+       ``max(1, conf1 >> 1) >= CONF_MIN``
      - second ID
      - ``max(1, conf1 >> 1)``
      - second ID
@@ -505,6 +506,10 @@ takes the first rule that applies:
      - 0
      - 0
      - none
+
+The condition ``max(1, conf1 >> 1) >= CONF_MIN`` holds from release 2.2 on, so
+that no dot leaves labelled below CONF_MIN. Releases 1.0 to 2.1 claim the second
+candidate without it (CONF_MIN = 6 and conf1 = 7 give a label at confidence 3).
 
 Claims are made in processing order: row by row, and by index within a row.
 Of two dots that want one ID, the earlier in that order owns it, and the later
@@ -866,3 +871,61 @@ die. After detailed routing the tree is evened out against the slow corner's
 extraction, because routing moves its branches by different amounts. The
 equivalence check of the routed netlist folds the clones back into their
 gates, once their inputs are seen to come from the same sources.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with the second-candidate claim held to CONF_MIN
+(Pass 2 above), made as a metal-only change of the routed layout of 2.1. Every
+cell, master, place and orientation of 2.1 stays, fill cells included, and only
+metal and vias change. VERSION reads 0x0D1D0202. The source is the tree of 2.1
+with the patch ``eco/release_2_2.patch``, applied to a copy by ``make
+r22-source``, and the layout is made by ``make r22-eco`` from the routed
+database of 2.1.
+
+In the RTL, take_second gains the term ``second_confidence >= confidence_min``.
+Both inputs are register outputs, decide.entry.confidence[3:1] and the active
+confidence_min. In the layout the term joins where decide.entry.second_supported
+enters the claim logic, after the first of the two inverters that repair put on
+that register's output, so the scan path from the register is unchanged.
+
+The active confidence_min lies in cfg_regs, about 1,000 um west of the decide
+registers. Its four bits cross the middle channel through a spare repeater in
+each of the clusters 22 to 28 and in cluster 29 for bits 0 and 1, 138 um
+apart. The taps on the register outputs reach only cluster 22, 57 to 69 um
+away. With c = confidence[3:1], m = confidence_min and t = max(1, c), the claim
+needs ``m[3] = 0`` and ``m[2:0] <= t``. The comparison is built from bit 0 up
+as ``m[k:0] > t[k:0] = MAJ(m[k], ~t[k], m[k-1:0] > t[k-1:0])``, each majority
+from two NAND or NOR gates and an O21AI or A21OI, so that confidence_min, the
+late input, passes six gates. Cluster 30 takes every tap on the decide
+registers and cluster 29 drives the claim logic through its buffer.
+
+.. list-table:: Spare cells of release 2.2 (spare map eco/release_2_2_spares.tsv)
+   :header-rows: 1
+
+   * - Clusters
+     - Cells
+     - Function
+   * - 22 to 28, 29
+     - 28 inverters, NAND2 and buffers, and 2 inverters
+     - repeaters of confidence_min[3:0]
+   * - 30
+     - 3 NAND2, 2 NOR2, O21AI, buffer
+     - t from the decide registers, ``m[1:0] > t[1:0]``, and a copy of
+       confidence[3] for cluster 29
+   * - 29
+     - 3 NOR2, A21OI, NAND2, buffer
+     - ``m[2:0] > t``, the claim gate and its driver
+
+VERSION[7:0] is moved from 0x01 to 0x02 by moving the load of bit 0 from the HI
+to the LO output of its tie cell, and that of bit 1 from LO to HI.
+
+The patch touches 71 nets: 43 new ones, 7 tapped signal nets and 7 tie nets
+that keep every wire of 2.1 and gain a branch, the output of the cut inverter
+and 9 tie nets that lose pins and are routed again, and the four revision nets.
+They are routed on met1 to met3 in a copy of the layout in which every other
+net is held as fixed metal, and their wires are then put into the patched
+layout. Metal fill of met1 to met3 within 3 um of their wires is cleared. The
+masks that may change are therefore mcon, met1, via, met2, via2 and met3, and
+li1, via3, met4, via4 and met5 stay as in 2.1.
+

@@ -344,6 +344,80 @@ task reaches a result of lane 4 after an extra read of the mutant. The proof
 takes about 30 s, and ``make prove-port1-select-case`` must fail, on a copy
 whose issue unit selects port 1 for the first batch of a dot only.
 
+Release 2.2
+-----------
+
+Release 2.2 holds the claim of a dot's second candidate to CONF_MIN and reads
+VERSION as 0x0D1D0202. Its patch ``eco/release_2_2.patch`` is applied after
+those of 1.1, 2.0 and 2.1 by ``make r22-source``, in build/r22/source. The
+model changes in the one rule, and a refused claim counts as an event of its
+own. The testbench is unchanged. A new generated run, second_claims, has in
+each of 16 frames, one for every CONF_MIN from 0 to 15, an owner dot that
+claims ID A and a dot whose best candidate is A, whose second candidate B is
+supported and free, and whose conf1 lies at, below and above 2 x CONF_MIN:
+
+.. list-table::
+   :header-rows: 1
+
+   * - CONF_MIN
+     - conf1
+     - Outcome
+   * - 0
+     - 1
+     - B claimed
+   * - 1
+     - 1, 2, 3
+     - B claimed
+   * - 2 to 7
+     - 2 x CONF_MIN - 1; 2 x CONF_MIN and 2 x CONF_MIN + 1
+     - refused, the dot unlabelled; B claimed
+   * - 8 to 15
+     - 15
+     - refused
+
+The run passes on the RTL of 2.2 and fails on that of 2.1 with the same cases
+(``make r22-claims-rtl``, ``make r22-claims-rtl-21``, both in CI), and likewise
+on the routed netlists of 2.2 and 2.1 (``make r22-claims``, ``make
+r22-claims-21``). Seven earlier runs change with the model: store, core_reset,
+reg_reset and counters for VERSION, stalls, frames and claims because some
+second claims are now refused, and registers for both.
+
+Every own check of 2.2 reads the ECO's result, never its start. Beside the
+checks of 2.1, the layout of 2.2 has these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+     - Bad input it must fail on
+   * - ``r22-start``
+     - the components and the metal of every layer of the routed 2.1 that the
+       ECO starts from, against ``x8/release_2_1.digest`` and
+       ``x8/release_2_1.metal``
+     - ``r22-start-case``: one met4 segment moved by a track
+   * - ``check-spares-map``
+     - the used spares are exactly those of the committed spare map
+       ``eco/release_2_2_spares.tsv``, each pin on the net and tie that the map
+       names, with master, place and orientation as listed; every free spare
+       as in 2.1
+     - ``check-spares-map-case``: one used spare left out of the map
+   * - ``check-revision``
+     - the tie cells give 0x02 and VERSION reads 0x0D1D0202 on the RTL and the
+       routed netlist
+     - ``check-revision-case`` with bit 1, and again with bit 0, re-strapped
+   * - ``r22-digest``
+     - the components of 2.2 against the digest of 2.1 (base layers)
+     - as ``r21-digest-case``
+   * - ``r22-masks``
+     - li1, via3, met4, via4 and met5 of the stream of 2.2 equal those of 2.1
+       (per-layer XOR)
+     - a copy of the stream with a rectangle added on li1 and on met4
+
+The fold of clock gate clones before the routed proof has its own bad input
+since 2.2: ``make r21-fold-case`` moves the enable of one clone to the enable of
+another gate, and the fold must refuse it.
+
 Known weaknesses
 ----------------
 

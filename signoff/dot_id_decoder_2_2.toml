@@ -38,8 +38,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The patch's global route routes 71 nets: 26 new ones, 7 tapped, 12 cut and the tie nets of
-# the clusters used. No other net may be routed again.
+# The patch's global route routes 71 nets: 43 new ones, 7 tapped signal nets, the cut
+# inverter output, 16 tie nets of the 9 clusters used and the 4 revision nets. No other net
+# may be routed again.
 [[goal]]
 figure = "nets_rerouted"
 max = 71
