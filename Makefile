@@ -249,7 +249,8 @@ signoff-2.2:
 	@status=0; \
 	$(MAKE) --no-print-directory -j1 r22-signoff || status=1; \
 	$(MAKE) --no-print-directory -j1 -k r22-checks r22-handoff r22-digest r22-masks r22-layers r22-rate r22-pins \
-	    r22-claims r22-claims-21 r22-start-case || status=1; \
+	    r22-claims r22-claims-21 r22-start-case r22-floorplan-case || status=1; \
+	$(MAKE) --no-print-directory -j1 -k r22-judge r22-taps || status=1; \
 	exit $$status
 
 # views for a top: abstract, Liberty of each corner and plain constraints of each mode,

@@ -56,6 +56,25 @@ dot_id_decoder-release_2_1,setup_slack_ns,1.54279
 dot_id_decoder-release_2_1,synth_cells,44526
 dot_id_decoder-release_2_1,timed_endpoints,64477
 dot_id_decoder-release_2_1,wire_length_um,4.34059e+06
+dot_id_decoder-release_2_2,bench_dot_latency_max,500
+dot_id_decoder-release_2_2,bench_dot_latency_min,159
+dot_id_decoder-release_2_2,bench_score_cycles_per_dot,1.992
+dot_id_decoder-release_2_2,bench_score_lanes,8
+dot_id_decoder-release_2_2,bench_score_latency,8
+dot_id_decoder-release_2_2,cell_area_um2,773835
+dot_id_decoder-release_2_2,core_area_um2,6.30734e+06
+dot_id_decoder-release_2_2,die_area_um2,6.36029e+06
+dot_id_decoder-release_2_2,excepted_endpoints,9334
+dot_id_decoder-release_2_2,exceptions,20
+dot_id_decoder-release_2_2,hold_slack_ns,0.095259
+dot_id_decoder-release_2_2,max_delays_ns,102.5
+dot_id_decoder-release_2_2,period_ns,12.5
+dot_id_decoder-release_2_2,power_mw,140.157
+dot_id_decoder-release_2_2,score_throughput,15.936
+dot_id_decoder-release_2_2,setup_slack_ns,0.632173
+dot_id_decoder-release_2_2,synth_cells,44703
+dot_id_decoder-release_2_2,timed_endpoints,64477
+dot_id_decoder-release_2_2,wire_length_um,4.34644e+06
 dot_id_decoder-x8,bench_dot_latency_max,500
 dot_id_decoder-x8,bench_dot_latency_min,159
 dot_id_decoder-x8,bench_score_cycles_per_dot,1.992

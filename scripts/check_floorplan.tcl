@@ -57,13 +57,33 @@ if {[setting MIN_ROUTING_LAYER] eq "met1" && [setting MAX_ROUTING_LAYER] eq "met
 } else {
     fail "routing layers are [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], not met1 to met4"
 }
+# The layout tool walks a wire with a shape iterator and openroad lists its shapes, so a
+# routed layout is read by either.
+proc wire_layers {wire} {
+    set layers {}
+    if {[llength [info commands odb::dbWireShapeItr]] > 0} {
+        set itr [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $itr begin $wire
+        while {[$itr next $shape]} {
+            if {![$shape isVia]} {
+                lappend layers [[$shape getTechLayer] getName]
+            }
+        }
+    } else {
+        foreach shape [$wire getShapes] {
+            lappend layers [[$shape getTechLayer] getName]
+        }
+    }
+    return [lsort -unique $layers]
+}
+
 set signal_layers {met1 met2 met3 met4}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        set layer [[$shape getTechLayer] getName]
+    foreach layer [wire_layers $wire] {
         if {[string match met* $layer] && $layer ni $signal_layers} {
             fail "net [$net getName] has wiring on $layer"
             break
@@ -106,7 +126,8 @@ foreach blockage [$block getBlockages] {
     }
 }
 if {$hard} { pass "a hard placement blockage covers the keep-out" } else { fail "no hard placement blockage covers the keep-out" }
-foreach name $signal_layers {
+# A routed DEF holds no routing blockages, so a routed layout is held to its wires instead.
+foreach name [expr {$stage eq "routed" ? {} : $signal_layers}] {
     set covered 0
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
@@ -146,9 +167,20 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set box [$wire getBBox]
-    if {$box ne "" && [$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
-        incr wires
+    if {$stage ne "routed"} {
+        set box [$wire getBBox]
+        if {$box ne "" && [$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+            incr wires
+        }
+        continue
+    }
+    set itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $itr begin $wire
+    while {[$itr next $shape]} {
+        if {[$shape xMax] > $left && [$shape xMin] < $right && [$shape yMax] > $bottom && [$shape yMin] < $top} {
+            incr wires
+        }
     }
 }
 if {$wires == 0} { pass "no met1 to met4 wiring in the keep-out" } else { fail "$wires met1 to met4 shapes in the keep-out" }
@@ -381,6 +413,12 @@ foreach {patterns side test text} $rules {
 if {$placed_pins && !$misplaced} { pass "$placed_pins signal pins on their planned edges" }
 
 # scan chains
+# The chains of a routed layout are traced and shifted on its netlist by the scan check.
+if {$stage eq "routed"} {
+    puts "skipped: scan chains, which the scan check traces and shifts on the routed netlist"
+    puts "check_floorplan: $failures failures"
+    exit [expr {$failures > 0}]
+}
 proc driver_of {net} {
     if {$net eq "NULL"} { return "" }
     foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] } }

@@ -39,11 +39,12 @@ figure = "cells_moved"
 max = 0
 
 # The patch's global route routes 71 nets: 43 new ones, 7 tapped signal nets, the cut
-# inverter output, 16 tie nets of the 9 clusters used and the 4 revision nets. No other net
-# may be routed again.
+# inverter output, 16 tie nets of the 9 clusters used and the 4 revision nets. The frozen
+# check counts the metal fill cleared beside them as one net more. No other net may be
+# routed again.
 [[goal]]
 figure = "nets_rerouted"
-max = 71
+max = 72
 
 # goals of the eight-lane grade, as for release 2.0
 # The requirements plan one dot scored every 2 cycles with eight lanes. The sustained
