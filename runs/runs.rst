@@ -302,6 +302,14 @@ SRAMs rest on their typical view and are estimates.
      - 0 (1.0), 11 (2.1)
      - 0, 0 and 0
      - 695,765 (1.0), 696,495 (1.1), 773,835 (2.1)
+   * - eco_2_2
+     - release 2.2, metal-only ECO on the routed 2.1, GDS, whole sign-off
+     - 0.632 (func)
+     - 0
+     - 0.095
+     - 11 (of 2.1)
+     - 0
+     - 773,835 (sign-off cell area, as 2.1)
 
 The records are Placed timing (first_place to place_margin), Channel mouths
 (place_margin to mouths_both), Placement density (store_builder_rtl to
@@ -316,7 +324,8 @@ the eight-lane netlist with the builder of 1.x) and Eight-lane RTL freeze
 (x8_rtl_freeze, the layout of release 2.0 at commit d109944), and Release 2.0
 (release_2_0, commit d109944, all three releases from one clean checkout), Clock tree
 of release 2.1 (r21_attempt_1 to r21_attempt_3) and Release 2.1 (release_2_1, commit
-59d7cea, releases 1.0, 1.1 and 2.1 from one clean checkout). The ECO runs do not route globally from scratch; their
+59d7cea, releases 1.0, 1.1 and 2.1 from one clean checkout), and ECO of release 2.2
+(eco_2_2, the development build of commit 4009e2b). The ECO runs do not route globally from scratch; their
 overflow is that of the layout of 1.0 that they start from. In the runs that reached GDS without a
 sign-off, WNS and hold are the flow's own final report, and in the runs that
 stopped at global route they are the router's estimates there.
