@@ -237,7 +237,9 @@ power grid are those of 2.1, and 2.2 replaces 2.1 for the eight-lane grade once
 signed off. ``make r22-views`` writes its views into build/r22/work/handoff,
 ``make r22-handoff`` adds the stream, the netlist and the parasitics of each
 corner and reads the views back against the sign-off of 2.2, and the abstract
-and Liberty views are committed in handoff/2.2.
+and Liberty views are committed in handoff/2.2. Figures of 2.2 come from its
+sign-off in the release run (run record Release 2.2): setup +0.632 ns at ss,
+hold +0.095 ns at ff, and the insertion delays, skew and port skew of 2.1.
 
 2.2 is a metal-only change of 2.1: the same cells in the same places, fill
 cells included. Against 2.1 its masks differ on mcon, met1, via, met2, via2 and

@@ -413,6 +413,12 @@ checks of 2.1, the layout of 2.2 has these:
      - li1, via3, met4, via4 and met5 of the stream of 2.2 equal those of 2.1
        (per-layer XOR)
      - a copy of the stream with a rectangle added on li1 and on met4
+   * - ``check_floorplan.tcl`` at the routed stage
+     - outline, keep-out free of cells and of met1 to met4 shapes (each wire
+       shape tested), utilization, macros, supply pins, SRAM input drivers and
+       pin sides on the routed layout; the scan chains are left to the scan
+       check of the routed netlist
+     - ``r22-floorplan-case``: a met2 wire added in the keep-out
 
 The fold of clock gate clones before the routed proof has its own bad input
 since 2.2: ``make r21-fold-case`` moves the enable of one clone to the enable of

@@ -310,6 +310,14 @@ SRAMs rest on their typical view and are estimates.
      - 11 (of 2.1)
      - 0
      - 773,835 (sign-off cell area, as 2.1)
+   * - release_2_2
+     - releases 1.0, 1.1, 2.1 and 2.2, GDS, whole sign-off under --release, one invocation
+     - 1.634 (1.0), 1.637 (1.1), 1.543 (2.1), 0.632 (2.2)
+     - 0
+     - 0.051 (1.0), 0.050 (1.1), 0.095 (2.1), 0.095 (2.2)
+     - 0 (1.0), 11 (2.1 and 2.2)
+     - 0, 0, 0 and 0
+     - 695,765 (1.0), 696,495 (1.1), 773,835 (2.1 and 2.2)
 
 The records are Placed timing (first_place to place_margin), Channel mouths
 (place_margin to mouths_both), Placement density (store_builder_rtl to
@@ -324,8 +332,9 @@ the eight-lane netlist with the builder of 1.x) and Eight-lane RTL freeze
 (x8_rtl_freeze, the layout of release 2.0 at commit d109944), and Release 2.0
 (release_2_0, commit d109944, all three releases from one clean checkout), Clock tree
 of release 2.1 (r21_attempt_1 to r21_attempt_3) and Release 2.1 (release_2_1, commit
-59d7cea, releases 1.0, 1.1 and 2.1 from one clean checkout), and ECO of release 2.2
-(eco_2_2, the development build of commit 4009e2b). The ECO runs do not route globally from scratch; their
+59d7cea, releases 1.0, 1.1 and 2.1 from one clean checkout), ECO of release 2.2
+(eco_2_2, the development build of commit 4009e2b) and Release 2.2 (release_2_2, commit
+2eb915e, all four releases from one clean checkout in one invocation). The ECO runs do not route globally from scratch; their
 overflow is that of the layout of 1.0 that they start from. In the runs that reached GDS without a
 sign-off, WNS and hold are the flow's own final report, and in the runs that
 stopped at global route they are the router's estimates there.

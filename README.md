@@ -15,22 +15,27 @@ Routed layouts of release 1.0 (left, four lanes; 1.1 changes it by 146 cells)
 and release 2.1 (right, eight lanes with 73 spare clusters, in the same
 footprint).
 
-**Status: releases 1.0, 1.1 and 2.1 signed off together; 2.0 signed off
-before them.** Release 2.1 is commit 59d7cea: the eight-lane grade of 2.0
-laid out again for metal-only changes, with 73 spare clusters that put every
-flip-flop within 250 um of one, VERSION 0x0D1D0201 whose low byte comes from
-eight tie cells, and a clock tree whose causes were read and corrected (skew
-0.277 ns against 0.529 ns in 2.0). It replaces 2.0 for the eight-lane grade
-(doc/integration.rst, Release 2.1). Its source is the tree of 2.0 with the
-patch in x8/release_2_1.patch, applied to a copy, and a digest of its layout
-is committed so that a metal-only change starts from the released base layers.
-From a clean checkout of 59d7cea with an empty build/ and 8 threads, `make
-signoff` rebuilt 1.0, 1.1 and 2.1 to GDS and gave SIGNOFF PASS under --release
-for 1.0 and 2.1 with the own checks of all three passing in 65 minutes; the
-sign-off of 1.1 was killed when memory ran out with three sign-offs at once
-and passed under --release in a second invocation in the same checkout (53
-minutes). The make file now runs two sign-offs side by side
-(runs/release_2_1.rst).
+**Status: releases 1.0, 1.1, 2.1 and 2.2 signed off together, from one clean
+checkout in one invocation of `make signoff`; 2.0 signed off before them.**
+Release 2.2 is commit 2eb915e: release 2.1 with the claim of a dot's second
+candidate held to CONF_MIN, so that no dot leaves labelled below CONF_MIN, and
+VERSION 0x0D1D0202 (doc/interface.rst, Releases). It is a metal-only ECO of the
+routed layout of 2.1: 43 of its spare cells wired up in metal and vias, the
+loads of two revision tie cells moved, and every cell, place and orientation of
+2.1 kept; the masks of mcon to met3 change, and li1, via3, met4, via4 and met5
+are those of 2.1 (runs/eco_2_2.rst). It replaces 2.1 for the eight-lane grade
+(doc/integration.rst, Release 2.2). Its RTL, model and bench cases are the
+patch eco/release_2_2.patch on the tree of 2.1, and the ECO scripts in eco/
+run on the layout of 2.1 rebuilt in the same checkout, which must first match
+the committed component and metal digests of 2.1. From a clean checkout of
+2eb915e with an empty build/ and 8 threads, `make signoff
+SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for 1.0, 1.1, 2.1 and 2.2 with every
+own check passing, two sign-offs at a time, in 81 minutes
+(runs/release_2_2.rst).
+
+Release 2.1 (commit 59d7cea) is the eight-lane grade of 2.0 laid out again for
+metal-only changes, with 73 spare clusters, VERSION 0x0D1D0201 from eight tie
+cells, and a corrected clock tree (runs/release_2_1.rst).
 
 Release 2.0 (commit d109944) is the eight-lane grade in the footprint and pins
 of 1.x, signed off by `make signoff-2.0` (runs/release_2_0.rst). Release 1.1 is
@@ -42,42 +47,45 @@ them, where 1.0 wraps, and reads VERSION as 0x0D1D0101 (doc/interface.rst,
 Releases). It reaches the layout of 1.0 as a functional ECO: 66 cells copied in
 at seven roots, 80 repair buffers, 32 dead cells removed, no cell of 1.0 moved
 or resized, and 437 nets with new wires (runs/eco_1_1.rst). The views of the
-releases are in handoff/ (1.0), handoff/1.1, handoff/2.0 and handoff/2.1.
+releases are in handoff/ (1.0), handoff/1.1, handoff/2.0, handoff/2.1 and
+handoff/2.2.
 
 ## Targets and results
 
-Figures of 2.1 come from the release run of commit 59d7cea
+Figures of 1.0, 1.1, 2.1 and 2.2 come from the release run of commit 2eb915e
+(runs/release_2_2.rst), which gave the same figures for 1.0, 1.1 and 2.1 as
+their earlier release runs: 2.1 that of commit 59d7cea
 (runs/release_2_1.rst), those of 2.0 from the release run of commit d109944
 (runs/release_2_0.rst), those of 1.1 from the release run of commit 62a245c
 (runs/release_1_1.rst), and those of 1.0 from the release run of commit
 d5d2fc6 (runs/release.rst), unless another run is named. Figures that rest on the SRAMs' typical-only timing view are estimates.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Run |
-| --- | --- | --- | --- | --- | --- | --- |
-| core_clk | 80 MHz at ss_100C_1v60 | setup +1.634 ns, hold +0.051 ns | setup +1.637 ns, hold +0.050 ns | setup +1.302 ns, hold +0.097 ns | setup +1.543 ns, hold +0.095 ns | sign-off slack |
-| Scan shift | 25 MHz | setup +17.547 ns | setup +17.547 ns | setup +16.944 ns | setup +17.368 ns | sign-off slack |
-| Setup and hold uncertainty | 375 ps and 50 ps | in the constraints | the same constraints | the same constraints | the same constraints | sign-off sdc |
-| Throughput | one dot every 16/lanes cycles; 2 cycles planned | 4 lanes, 4.000 cycles per dot, so 16.0 | the same | 8 lanes, 1.992 cycles per dot on mixed rows, so 15.9 (2.185 with the builder of 1.x) | as 2.0: 8 lanes, 1.992 cycles per dot, so 15.9 | bench test=workload, make x8-rate, x8-rate-case |
-| Scoring latency | top two within 9 cycles | 9 cycles on RTL and netlists | 9 cycles on RTL and netlists | 8 cycles on RTL and netlists | 8 cycles on RTL and netlists | bench test=workload, make check-latency |
-| Dot latency, dot_in to dot_out |  | 345 to 1217 cycles | 345 to 1217 cycles | 159 to 500 cycles (mixed-row workload) | 159 to 500 cycles (mixed-row workload) | bench test=workload, make check-latency |
-| Event counters |  | wrap at 16 bits | hold at 0xFFFF until cleared, shown past 65,536 events on RTL and routed netlist, proved on cfg_regs | as 1.1 (the same RTL of cfg_regs) | as 1.1 | make eco-saturation-*, make eco-prove |
-| Macros | ten 256x32, none of the withdrawn shape | ten | the same ten | the same ten, same names and places | the same ten, same names and places | make check-withdrawn, check-floorplan |
-| Cells | about 38,000 (estimate) | 40,753 at synthesis, 58,056 placed | 40,791 at synthesis, 58,170 placed | 44,800 at synthesis (15,025 flip-flops), 64,159 placed | 44,526 at synthesis (15,025 flip-flops), 63,215 placed, 1,241 of them spare (2.8%) | sign-off size, placement |
-| Outline | about 1.6:1 from 46% utilization; die at most 6,361,000 um2 | 3,190.10 by 1,993.76 um (6,360,294 um2); 42.2% of the core | the same outline; 42.2% | the same outline; 47.0% at the floorplan by the own check, 43.3% of the core | the same outline; 47.0% at the floorplan by the own check, 43.4% of the core | make check-floorplan, sign-off goals |
-| Keep-out | south-east eighth, no cells or met1 to met4 | empty, fill included | empty (frozen placement, fill removal of 1.0, views' keep-out query) | empty (placed layout) | empty (placed layout, spare check) | make check-floorplan, make views |
-| Pins | sides and order of 1.x | 199 pins | the same | the same 199 pins and shapes as 1.0 | the same 199 pins and shapes as 1.0 | make x8-pins, r21-pins |
-| Layers | signals met1 to met4, grid met4 and met5 | no signal above met4 | no signal above met4 | no signal above met4 | no signal above met4 | sign-off routing |
-| Port budgets | 5.0, 5.6 and 20 ns | met; port skew 0.092 ns | met; port skew 0.087 ns | met; port skew 0.111 ns | met; port skew 0.105 ns | sign-off slack, clocks |
-| Clock tree |  | skew 0.304 ns, L of core_clk 3.338 ns (ss), 1.236 ns (ff) | cells and sinks of 1.0; skew 0.291 ns, L 3.343 ns (ss), 1.237 ns (ff) | skew 0.529 ns, L 4.003 ns (ss), 1.488 ns (ff) | skew 0.277 ns, L of core_clk 3.772 ns (ss), 1.402 ns (ff); L at ss above 1.1, open | sign-off clocks, integration notes, runs/clock_tree_2_1.rst |
-| Scan | full scan, one chain per domain | 8 core_clk chains and the reg_clk chain of 87 | the same | 8 core_clk chains of 1,867 or 1,868 and the reg_clk chain of 87 | as 2.0; 146 spare flip-flops outside the chains | make check-scan, x8-checks, r21-checks |
-| Static IR drop | 3% per rail, shared with the chip grid | 0.52% (9.4 mV) (estimate) | 0.52% (9.4 mV) (estimate) | 0.54% (9.6 mV) (estimate) | 0.52% (9.4 mV) (estimate) | sign-off ir |
-| Power |  | 131.9 mW on the workload (estimate) | 131.9 mW (estimate) | 139.5 mW (estimate) | 140.2 mW (estimate) | sign-off power |
-| DRC, LVS | clean | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off drc, lvs |
-| Equivalence, routed netlist |  | proved equal to the RTL, scan_en at 0 | proved equal to the patched RTL, scan_en at 0 | proved equal to the eight-lane RTL, scan_en at 0 | proved equal to the RTL of 2.1, scan_en at 0, clock gate clones folded back | make equiv-routed, eco-equiv-routed, x8-checks, r21-checks |
-| ECO |  |  | 146 cells added, 32 removed, 0 resized or moved, 437 nets rerouted, against goals of 300, 250 and 1,500 |  | laid out for metal-only ECOs: 73 spare clusters within 250 um of every flip-flop, eight revision tie cells, layout digest | sign-off frozen, goals; make r21-checks, r21-digest |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20 | sign-off coverage, mutants |
-| Hand-off views | GDS, abstract, timing models, latency | 24 of 24 slack comparisons within 9 ps | the same 199 pins as 1.0; 24 of 24 within 9 ps; SPEF of each corner | the same 199 pins as 1.0; 24 of 24 within 6 ps; SPEF of each corner | the same 199 pins as 1.0; SPEF of each corner; read back | make handoff, eco-handoff, x8-handoff, r21-handoff |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 32 checks | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release | runs/release_1_1.rst, runs/release_2_0.rst, runs/release_2_1.rst |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 2.2 | Run |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| core_clk | 80 MHz at ss_100C_1v60 | setup +1.634 ns, hold +0.051 ns | setup +1.637 ns, hold +0.050 ns | setup +1.302 ns, hold +0.097 ns | setup +1.543 ns, hold +0.095 ns | setup +0.632 ns (through the patch), hold +0.095 ns | sign-off slack |
+| Scan shift | 25 MHz | setup +17.547 ns | setup +17.547 ns | setup +16.944 ns | setup +17.368 ns | setup +17.368 ns | sign-off slack |
+| Setup and hold uncertainty | 375 ps and 50 ps | in the constraints | the same constraints | the same constraints | the same constraints | the same constraints | sign-off sdc |
+| Throughput | one dot every 16/lanes cycles; 2 cycles planned | 4 lanes, 4.000 cycles per dot, so 16.0 | the same | 8 lanes, 1.992 cycles per dot on mixed rows, so 15.9 (2.185 with the builder of 1.x) | as 2.0: 8 lanes, 1.992 cycles per dot, so 15.9 | as 2.0: 8 lanes, 1.992 cycles per dot, so 15.9 | bench test=workload, make x8-rate, x8-rate-case |
+| Scoring latency | top two within 9 cycles | 9 cycles on RTL and netlists | 9 cycles on RTL and netlists | 8 cycles on RTL and netlists | 8 cycles on RTL and netlists | 8 cycles on RTL and netlists | bench test=workload, make check-latency |
+| Dot latency, dot_in to dot_out |  | 345 to 1217 cycles | 345 to 1217 cycles | 159 to 500 cycles (mixed-row workload) | 159 to 500 cycles (mixed-row workload) | 159 to 500 cycles (mixed-row workload) | bench test=workload, make check-latency |
+| Event counters |  | wrap at 16 bits | hold at 0xFFFF until cleared, shown past 65,536 events on RTL and routed netlist, proved on cfg_regs | as 1.1 (the same RTL of cfg_regs) | as 1.1 | as 1.1 | make eco-saturation-*, make eco-prove |
+| Macros | ten 256x32, none of the withdrawn shape | ten | the same ten | the same ten, same names and places | the same ten, same names and places | the same ten, same names and places | make check-withdrawn, check-floorplan |
+| Cells | about 38,000 (estimate) | 40,753 at synthesis, 58,056 placed | 40,791 at synthesis, 58,170 placed | 44,800 at synthesis (15,025 flip-flops), 64,159 placed | 44,526 at synthesis (15,025 flip-flops), 63,215 placed, 1,241 of them spare (2.8%) | 44,703 at synthesis; the 63,215 placed cells of 2.1, 43 of its spares used | sign-off size, placement |
+| Outline | about 1.6:1 from 46% utilization; die at most 6,361,000 um2 | 3,190.10 by 1,993.76 um (6,360,294 um2); 42.2% of the core | the same outline; 42.2% | the same outline; 47.0% at the floorplan by the own check, 43.3% of the core | the same outline; 47.0% at the floorplan by the own check, 43.4% of the core | the outline and cells of 2.1; 43.4% of the core | make check-floorplan, sign-off goals |
+| Keep-out | south-east eighth, no cells or met1 to met4 | empty, fill included | empty (frozen placement, fill removal of 1.0, views' keep-out query) | empty (placed layout) | empty (placed layout, spare check) | empty (routed floorplan check, mask comparison) | make check-floorplan, make views, make r22-checks, r22-masks |
+| Pins | sides and order of 1.x | 199 pins | the same | the same 199 pins and shapes as 1.0 | the same 199 pins and shapes as 1.0 | the same 199 pins and shapes as 1.0 and 2.1 | make x8-pins, r21-pins, r22-pins |
+| Layers | signals met1 to met4, grid met4 and met5 | no signal above met4 | no signal above met4 | no signal above met4 | no signal above met4 | no signal above met4; the patch on met1 to met3 | sign-off routing |
+| Port budgets | 5.0, 5.6 and 20 ns | met; port skew 0.092 ns | met; port skew 0.087 ns | met; port skew 0.111 ns | met; port skew 0.105 ns | met; port skew 0.105 ns | sign-off slack, clocks |
+| Clock tree |  | skew 0.304 ns, L of core_clk 3.338 ns (ss), 1.236 ns (ff) | cells and sinks of 1.0; skew 0.291 ns, L 3.343 ns (ss), 1.237 ns (ff) | skew 0.529 ns, L 4.003 ns (ss), 1.488 ns (ff) | skew 0.277 ns, L of core_clk 3.772 ns (ss), 1.402 ns (ff); L at ss above 1.1, open | the tree of 2.1 unchanged (frozen clock_tree); skew 0.276 ns, L 3.774 ns (ss), 1.401 ns (ff); L at ss above 1.1, open | sign-off clocks, integration notes, runs/clock_tree_2_1.rst |
+| Scan | full scan, one chain per domain | 8 core_clk chains and the reg_clk chain of 87 | the same | 8 core_clk chains of 1,867 or 1,868 and the reg_clk chain of 87 | as 2.0; 146 spare flip-flops outside the chains | as 2.1 | make check-scan, x8-checks, r21-checks, r22-checks |
+| Static IR drop | 3% per rail, shared with the chip grid | 0.52% (9.4 mV) (estimate) | 0.52% (9.4 mV) (estimate) | 0.54% (9.6 mV) (estimate) | 0.52% (9.4 mV) (estimate) | 0.52% (9.4 mV) (estimate) | sign-off ir |
+| Power |  | 131.9 mW on the workload (estimate) | 131.9 mW (estimate) | 139.5 mW (estimate) | 140.2 mW (estimate) | 140.2 mW (estimate) | sign-off power |
+| DRC, LVS | clean | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off drc, lvs |
+| Equivalence, routed netlist |  | proved equal to the RTL, scan_en at 0 | proved equal to the patched RTL, scan_en at 0 | proved equal to the eight-lane RTL, scan_en at 0 | proved equal to the RTL of 2.1, scan_en at 0, clock gate clones folded back | proved equal to the RTL of 2.2, scan_en at 0, clock gate clones folded back | make equiv-routed, eco-equiv-routed, x8-checks, r21-checks, r22-checks |
+| ECO |  |  | 146 cells added, 32 removed, 0 resized or moved, 437 nets rerouted, against goals of 300, 250 and 1,500 |  | laid out for metal-only ECOs: 73 spare clusters within 250 um of every flip-flop, eight revision tie cells, layout digest | metal only: 0 cells added, removed, resized or moved, 72 nets rerouted (the 71 of the patch and the fill) against a ceiling of 72; 43 spare cells; masks of mcon to met3 changed, li1 and via3 to met5 equal to 2.1 | sign-off frozen, goals; make r21-checks, r21-digest, r22-checks, r22-masks, r22-layers; runs/eco_2_2.rst |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20 | sign-off coverage, mutants |
+| Hand-off views | GDS, abstract, timing models, latency | 24 of 24 slack comparisons within 9 ps | the same 199 pins as 1.0; 24 of 24 within 9 ps; SPEF of each corner | the same 199 pins as 1.0; 24 of 24 within 6 ps; SPEF of each corner | the same 199 pins as 1.0; SPEF of each corner; read back | the same 199 pins as 1.0; SPEF of each corner; read back | make handoff, eco-handoff, x8-handoff, r21-handoff, r22-handoff |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 32 checks | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 32 checks, with [frozen] and the ECO goals | runs/release_1_1.rst, runs/release_2_0.rst, runs/release_2_1.rst, runs/release_2_2.rst |
 
 ## Closed and open
 
@@ -104,7 +112,18 @@ by prefix (M2), spare flip-flops held FIRM as balanced sinks of the tree (M3),
 the layout digest and its check (M4), the reading of the tree of 2.0 and three
 attempts on it with the skew of 1.1 met, the proof of mutant survivor 103, its
 own checks with their bad inputs, its views read back, and the release run of
-1.0, 1.1 and 2.1 side by side.
+1.0, 1.1 and 2.1 side by side. For release 2.2: the corrected rule in the
+specification, interface, RTL and model, the generated second_claims run that
+passes on the RTL and routed netlist of 2.2 and fails on those of 2.1, the
+metal digest of 2.1 and the ECO's start guard with its bad input (N1), the
+tapped nets listed before mapping and two mappings judged on global routes,
+the second within the slew limit with margin (N2), routes of the patch made
+with every other net held, so that tapped nets keep their wires and met4 and
+above stay unchanged (N3), the committed spare map and its check, the
+revision check at 0x02 with two bad inputs, the mask comparison of the
+streams, its views read back with the pins of 1.0 and 2.1, the bad input of
+the clock gate clone fold, and the release run of all four releases in one
+invocation.
 
 Open:
 
@@ -125,11 +144,29 @@ Open:
 - 2.1 needed 73 spare clusters against the plan's estimate of about 45, within
   the 3% bound, because the channels are too low for a cluster's reach and the
   gaps between macros take one each (doc/plan.rst, Release 2.1);
-- the fold of clock gate clones before the routed equivalence check refuses a
-  clone whose sources differ from its gate's, but no bad input has been run
-  through it;
+- 2.2 keeps the insertion delay of core_clk of 2.1 (3.772 ns at ss against
+  1.1's 3.343 ns), which a metal-only release cannot change;
+- the setup slack of 2.2 is +0.632 ns at ss, against +1.543 ns in 2.1, on the
+  path from confidence_min through the patch's eight repeaters into the claim
+  logic (runs/release_2_2.rst);
+- the [frozen] table of 2.2 names the layers that must not change (via3, met4,
+  via4, met5), the complement of those that the patch routes on, because
+  sign-off compares the layers it names; li1 is left out of it since sign-off
+  counts every mcon via landing on a cell pin on li1 too, and the li1 mask is
+  held by the own mask comparison instead;
+- the nets_rerouted goal of 2.2 was first written as 71, the patch's nets, and
+  the first sign-off counted 72 because it counts the cleared metal fill as a
+  net; the goal is now 72 with that reason (runs/eco_2_2.rst);
+- metal fill of met1 to met3 is cleared within 3 um of the patch's wires and
+  not added back (221 shapes), because a new density fill of those layers
+  redraws them whole;
+- no mutant of the sign-off's draw fell on the new claim term; the term is
+  covered by the second_claims run, with both outcomes at every CONF_MIN from
+  2 to 7;
+- the floorplan check of the routed layout of 2.2 leaves its scan chains to
+  the scan check of the routed netlist;
 - release 2.0 is signed off by `make signoff-2.0` and was not signed off again
-  in the release run of 2.1;
+  in the release runs of 2.1 and 2.2;
 - mutant survivors: the two of 1.x and survivor 103 of the eight-lane grade
   (the port-1 chip select of u_pattern_b0_hi held active), each shown by a
   proof to change nothing at the ports in functional mode (runs/mutants.rst,
@@ -158,10 +195,10 @@ Open:
 
 ## Use
 
-    make ci            # what CI runs: functional sign-off checks, the flow through placement, equivalence, early sign-off, floorplan checks, the bench, proof, full count and term mutants of release 1.1, the patch of release 2.0, and the model, bench and flow through placement of release 2.1
+    make ci            # what CI runs: functional sign-off checks, the flow through placement, equivalence, early sign-off, floorplan checks, the bench, proof, full count and term mutants of release 1.1, the patch of release 2.0, the model, bench and flow through placement of release 2.1, and the model, bench and claim cases of release 2.2
     make place         # synthesis, floorplan, placement in build/flow/base
     make cases         # regenerate the bench scripts from the reference model
-    make signoff       # releases 1.0, 1.1 and 2.1 side by side: every stage to GDS, the ECO, the views, the three sign-off runs and the own checks (outside CI)
+    make signoff       # releases 1.0 then 1.1 beside 2.1 then 2.2: every stage to GDS, both ECOs, the views, the four sign-off runs and the own checks, two sign-offs at a time (outside CI)
     make views         # abstract LEF, Liberty per corner and plain SDC per mode in build/handoff
     make handoff       # the views with GDS, netlist and SPEF in build/handoff, then make check-handoff
     make handoff-update  # copy the built LEF and Liberty into handoff/, where they are committed
@@ -200,6 +237,19 @@ Open:
     make r21-digest-update       # release 2.1: write the digest, at release only
     make prove-port1-select      # proof that mutant survivor 103 changes nothing (outside CI; -case must fail)
     make r21-picture RECORD=NAME # release 2.1: spare clusters and routed layout pictures in runs/NAME
+    make r21-metal     # release 2.1: the layout against the committed metal digest (r21-metal-case: one met4 segment moved, must fail)
+    make r21-fold-case # the clock gate clone fold must refuse a clone with its enable moved
+    make r22-source    # release 2.2: the patches of 1.1, 2.0, 2.1 and 2.2 applied to a copy of the tree in build/r22/source
+    make r22-start     # release 2.2: the routed 2.1 against its component and metal digests (r22-start-case must fail)
+    make r22-eco       # release 2.2: the metal-only ECO on the routed 2.1, with the spare map compared to eco/release_2_2_spares.tsv
+    make r22-gds       # release 2.2: final report and stream of the patched layout (r22-views, r22-handoff, r22-handoff-update)
+    make r22-checks    # release 2.2: routed proof, scan, reset, latency, spare map, revision and floorplan, with their bad inputs
+    make r22-claims    # release 2.2: second_claims on its RTL and routed netlist (r22-claims-21: on those of 2.1, must fail)
+    make r22-masks     # release 2.2: the stream's masks against 2.1, li1 and via3 to met5 equal
+    make r22-layers    # release 2.2: shapes and nets changed against 2.1, layer by layer
+    make r22-judge     # release 2.2: the patch judged on its global routes (r22-taps: the tapped nets at sign-off)
+    make r22-signoff   # release 2.2: its sign-off, with [frozen] and the ECO goals
+    make signoff-2.2   # release 2.2: the ECO, views, sign-off and own checks, after signoff-2.1 in the lane of 2.x
 
 The test command is `make ci`. `build/` may be a link to a cache folder.
 
@@ -221,3 +271,4 @@ which also says which tool runs each step.
 - [runs/eco_1_1.rst](runs/eco_1_1.rst) and [runs/release_1_1.rst](runs/release_1_1.rst): the ECO and the release run of 1.1
 - [runs/x8_rtl_freeze.rst](runs/x8_rtl_freeze.rst), [runs/x8_trial_1.rst](runs/x8_trial_1.rst) and [runs/x8_trial_2.rst](runs/x8_trial_2.rst): the eight-lane RTL freeze and the trial floorplans of 2.0
 - [runs/clock_tree_2_1.rst](runs/clock_tree_2_1.rst) and [runs/release_2_1.rst](runs/release_2_1.rst): the clock tree and the release run of 2.1
+- [runs/eco_2_2.rst](runs/eco_2_2.rst) and [runs/release_2_2.rst](runs/release_2_2.rst): the ECO and the release run of 2.2
