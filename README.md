@@ -76,7 +76,7 @@ d5d2fc6 (runs/release.rst), unless another run is named. Figures that rest on th
 | Pins | sides and order of 1.x | 199 pins | the same | the same 199 pins and shapes as 1.0 | the same 199 pins and shapes as 1.0 | the same 199 pins and shapes as 1.0 and 2.1 | make x8-pins, r21-pins, r22-pins |
 | Layers | signals met1 to met4, grid met4 and met5 | no signal above met4 | no signal above met4 | no signal above met4 | no signal above met4 | no signal above met4; the patch on met1 to met3 | sign-off routing |
 | Port budgets | 5.0, 5.6 and 20 ns | met; port skew 0.092 ns | met; port skew 0.087 ns | met; port skew 0.111 ns | met; port skew 0.105 ns | met; port skew 0.105 ns | sign-off slack, clocks |
-| Clock tree |  | skew 0.304 ns, L of core_clk 3.338 ns (ss), 1.236 ns (ff) | cells and sinks of 1.0; skew 0.291 ns, L 3.343 ns (ss), 1.237 ns (ff) | skew 0.529 ns, L 4.003 ns (ss), 1.488 ns (ff) | skew 0.277 ns, L of core_clk 3.772 ns (ss), 1.402 ns (ff); L at ss above 1.1, open | the tree of 2.1 unchanged (frozen clock_tree); skew 0.276 ns, L 3.774 ns (ss), 1.401 ns (ff); L at ss above 1.1, open | sign-off clocks, integration notes, runs/clock_tree_2_1.rst |
+| Clock tree |  | skew 0.304 ns, L of core_clk 3.338 ns (ss), 1.236 ns (ff) | cells and sinks of 1.0; skew 0.291 ns, L 3.343 ns (ss), 1.237 ns (ff) | skew 0.529 ns, L 4.003 ns (ss), 1.488 ns (ff) | skew 0.277 ns, L of core_clk 3.772 ns (ss), 1.402 ns (ff); L at ss above 1.1, open | the tree of 2.1 unchanged (frozen clock_tree); skew 0.276 ns, L 3.772 ns (ss), 1.402 ns (ff); L at ss above 1.1, open | sign-off clocks, integration notes, runs/clock_tree_2_1.rst |
 | Scan | full scan, one chain per domain | 8 core_clk chains and the reg_clk chain of 87 | the same | 8 core_clk chains of 1,867 or 1,868 and the reg_clk chain of 87 | as 2.0; 146 spare flip-flops outside the chains | as 2.1 | make check-scan, x8-checks, r21-checks, r22-checks |
 | Static IR drop | 3% per rail, shared with the chip grid | 0.52% (9.4 mV) (estimate) | 0.52% (9.4 mV) (estimate) | 0.54% (9.6 mV) (estimate) | 0.52% (9.4 mV) (estimate) | 0.52% (9.4 mV) (estimate) | sign-off ir |
 | Power |  | 131.9 mW on the workload (estimate) | 131.9 mW (estimate) | 139.5 mW (estimate) | 140.2 mW (estimate) | 140.2 mW (estimate) | sign-off power |
