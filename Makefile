@@ -186,23 +186,26 @@ check-withdrawn: place
 	@echo "no netlist, layout or kit view holds $(WITHDRAWN)"
 
 # whole sign-off of each release: release 1.0 from its routed layout, release 1.1 from the
-# ECO on that layout, and release 2.1 from its own layout, each followed by the
-# proof of its routed netlist against its RTL and the own checks on that netlist. Release 2.0
-# is signed off by make signoff-2.0.
-# The sign-off configurations name the files of the base run, of the ECO and of the eight-lane
-# builds. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
-# Two sign-offs run side by side: with all three at once the 48 GB of the machine ran out
-# (release run Release 2.1), so 1.1 follows 1.0 in the lane of 1.x.
+# ECO on that layout, releases 2.1 and 3.0 from their own layouts and 2.2 from the ECO on 2.1,
+# each followed by the proof of its routed netlist against its RTL and the own checks on that
+# netlist. Release 2.0 is signed off by make signoff-2.0.
+# The sign-off configurations name the files of the base run, of the ECOs and of the
+# eight-lane builds. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+# Two sign-offs run side by side: with three at once the 48 GB of the machine ran out (release
+# run Release 2.1). One lane signs off 1.0, 1.1 and 3.0, the other 2.1 and 2.2, and the layout
+# of 3.0 is built beside them from the start, so that its sign-off finds it ready; a lock keeps
+# the two from building it at once.
 FINAL_DEF = $(RESULTS)/6_final.def
 SIGNOFF_JOBS = 4
-.PHONY: signoff signoff-1.x layouts-1.x signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.x signoff-2.1 signoff-2.2
+.PHONY: signoff signoff-1.x layouts-1.x layouts-3.0 signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.x signoff-2.1 signoff-2.2 signoff-3.0
 signoff:
-	$(MAKE) --no-print-directory -k -j2 signoff-1.x signoff-2.x
+	$(MAKE) --no-print-directory -k -j3 signoff-1.x signoff-2.x layouts-3.0
 
 signoff-1.x:
 	@status=0; \
 	$(MAKE) --no-print-directory -j1 signoff-1.0 || status=1; \
 	$(MAKE) --no-print-directory -j1 signoff-1.1 || status=1; \
+	$(MAKE) --no-print-directory -j1 signoff-3.0 || status=1; \
 	exit $$status
 
 # the layouts of 1.0 and 1.1 are built one stage at a time
@@ -242,6 +245,17 @@ signoff-2.x:
 	@status=0; \
 	$(MAKE) --no-print-directory -j1 signoff-2.1 || status=1; \
 	$(MAKE) --no-print-directory -j1 signoff-2.2 || status=1; \
+	exit $$status
+
+layouts-3.0:
+	mkdir -p $(BUILD)
+	flock $(BUILD)/r30.lock $(MAKE) --no-print-directory -j1 r30-views
+
+signoff-3.0: layouts-3.0
+	@status=0; \
+	$(MAKE) --no-print-directory -j1 r30-signoff || status=1; \
+	$(MAKE) --no-print-directory -j1 -k r30-checks r30-handoff r30-digest r30-digest-case r30-metal r30-metal-case \
+	    r30-rate r30-pins r30-pins-case r30-claims r30-claim-mutants r30-claim-mutants-case || status=1; \
 	exit $$status
 
 signoff-2.2:
@@ -484,3 +498,5 @@ include x8/release_2_0.mk
 include x8/release_2_1.mk
 
 include eco/release_2_2.mk
+
+include x8/release_3_0.mk
