@@ -383,3 +383,65 @@ met3 along the middle channel, from cfg_regs at about x = 1,300 um to the decide
 stage of relaxation at about x = 2,400 um, through the clusters 22 to 30 of the
 spare grid (specification, Release 2.2). The picture
 runs/release_2_2/eco_spares.png marks the used spares and the new wires.
+
+Release 3.0
+-----------
+
+Release 3.0 lays out the function of 2.2 in an outline solved for 60% by the
+formula above, with the keep-out held at the fuse bank's box of 1,594.82 by
+497.76 um at the south-east corner in place of the east half of the south
+quarter. The free area of a die of height H is then
+
+.. math::
+
+   (1.6 H - 9.20)(H - 10.88) - (1594.82 - 4.60)(497.76 - 5.44)
+
+.. list-table:: Outline of release 3.0 (make r30-outline on its synthesized netlist)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Standard cells at synthesis, flip-flops as scan flip-flops
+     - 630,241 um2 (44,536 cells, 15,025 of them flip-flops)
+   * - Macros
+     - 1,907,126 um2
+   * - Target utilization
+     - 60%
+   * - Die
+     - 2,863.96 x 1,789.76 um (5,125,790 um2, 19.4% less than 2.x)
+   * - Core
+     - 2,854.76 x 1,778.88 um, 6,206 sites by 654 rows
+   * - Keep-out
+     - 1,594.82 x 497.76 um, from x = 1,269.14 um, 15.5% of the die
+
+The macros keep the two rows of five, the column order and orientations of
+2.x. The halves of a bank stand 60 um apart as before, but the bank pairs and
+the store 80 um apart in place of 100, which widens the strips beside the rows
+to 97 um on the west and 79 um on the east. The south row stands 85 um above
+the keep-out and the north row 134 um below the core's north edge, each on
+the grid of top edges that routed in 1.x, which leaves 272 um between the rows
+(2.x: 361 um). The placement density is
+0.55 in place of 0.40. The trials that led to these figures, including the
+ones that failed, are in the run record Release 3.0 trial floorplans.
+
+Every signal pin keeps the edge, layer, shape and order of the abstract of
+1.0. North pins move with the width, and south pins with the width west of
+the keep-out, 40 um short of it. The dot ports of the west and east edges are
+centred on the middle channel, where ingress and egress stand, and squeezed to
+its height. Pins closer than 10 um keep their old pitch and others stay at
+least two tracks apart (``flow/pins_scaled.tcl`` of the 3.0 patch; the table of
+positions is in the integration notes). The grid and its supply pins are those
+of 2.x on the new edges.
+
+Rows under the keep-out end three sites short of its west edge, because a
+cell that abutted it left a met1 pin within spacing of the keep-out's
+obstruction. The metal revision cells are placed at the centre of their loads
+after the first placement, as in 2.1, and again after the global placement,
+because their loads move in it and a held tie net takes no antenna diode.
+
+The spare grid follows the rules of 2.1 on the new floorplan: one row of 8 in
+the north strip, one row of 13 in the middle channel, two staggered rows of 7
+and 8 in the south-west region, four in the strip above the keep-out, one in
+each of the eight gaps, and four in the west and east strips, 52 clusters and
+884 cells (2.0% of the synthesized cells), with every point of the
+standard-cell area within 245 um of a cluster's centre.

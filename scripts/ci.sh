@@ -73,5 +73,21 @@ step r22-bench signoff run -j 8 signoff/dot_id_decoder_2_2.toml --only lock,desi
 step r22-claims make --no-print-directory r22-claims-rtl
 step r22-claims-on-2.1 make --no-print-directory r22-claims-rtl-21
 
+# release 3.0 from its patched copy: model, bench, claim rule and the mutants of its term on the
+# RTL, and the flow through placement in the smaller outline
+step r30-source make --no-print-directory r30-source
+step r30-model python3 -m unittest discover -s build/r30/source/model
+step r30-model-cases python3 build/r30/source/model/make_cases.py --check
+step r30-bench signoff run -j 8 signoff/dot_id_decoder_3_0.toml --only lock,design,bench --out build/signoff/r30_bench
+step r30-claims make --no-print-directory r30-claims-rtl
+step r30-claim-mutants make --no-print-directory r30-claim-mutants
+step r30-claim-mutants-bad-input make --no-print-directory r30-claim-mutants-case
+step r30-flow make --no-print-directory r30-place
+step r30-flow-constraints make --no-print-directory r30-check-flow
+step r30-equivalence make --no-print-directory r30-equiv
+step r30-early make --no-print-directory r30-early
+step r30-floorplan make --no-print-directory r30-check-floorplan
+step r30-scan make --no-print-directory r30-check-scan
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -161,3 +161,8 @@ r30-picture: r30-route
 # any target of the tree's Makefile, run in the copy: make r30-place, r30-gds, ...
 r30-%: r30-source
 	$(R30_MAKE) $*
+
+# the pin table of the integration notes, from the committed abstract of 3.0
+.PHONY: r30-pin-table
+r30-pin-table:
+	python3 scripts/pin_table.py handoff/3.0/$(DESIGN).lef doc/pins_3_0.rst
