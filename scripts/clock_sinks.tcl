@@ -26,6 +26,11 @@ if {[llength $arrivals] == 0} {
     exit 1
 }
 set arrivals [lsort -real -index 0 $arrivals]
+if {[info exists ::env(SINKS_OUT)]} {
+    set channel [open $::env(SINKS_OUT) w]
+    foreach entry $arrivals { puts $channel [format "%.4f %s" {*}$entry] }
+    close $channel
+}
 set total 0.0
 array set unit_sum {}
 array set unit_count {}
