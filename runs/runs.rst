@@ -318,6 +318,118 @@ SRAMs rest on their typical view and are estimates.
      - 0 (1.0), 11 (2.1 and 2.2)
      - 0, 0, 0 and 0
      - 695,765 (1.0), 696,495 (1.1), 773,835 (2.1 and 2.2)
+   * - r30_t1
+     - global route, failed
+     - not kept
+     - not kept
+     - not kept
+     - 443,217
+     - not routed
+     - not kept
+   * - r30_t2
+     - global route, failed
+     - -2.787
+     - -110.930
+     - 0.046
+     - 286,405
+     - not routed
+     - 844,896
+   * - r30_t3
+     - global route
+     - 0.748
+     - 0
+     - 0.069
+     - 4,525
+     - not routed
+     - 786,908
+   * - r30_t4
+     - global route
+     - 0.789
+     - 0
+     - 0.046
+     - 15,472
+     - not routed
+     - 798,010
+   * - r30_t5
+     - global route
+     - 1.414
+     - 0
+     - 0.058
+     - 2,028
+     - not routed
+     - 763,096
+   * - r30_t6
+     - global route
+     - 1.295
+     - 0
+     - 0.071
+     - 21,429
+     - not routed
+     - 782,425
+   * - r30_t7
+     - global route
+     - 1.517
+     - 0
+     - 0.048
+     - 2,244
+     - not routed
+     - 762,523
+   * - r30_t8
+     - global route
+     - -0.079
+     - -0.137
+     - 0.060
+     - 18,821
+     - not routed
+     - 792,299
+   * - r30_t12
+     - global route
+     - 1.061
+     - 0
+     - 0.041
+     - 721
+     - not routed
+     - 779,376
+   * - r30_t13
+     - global route, failed
+     - 1.503
+     - 0
+     - 0.044
+     - 5,781
+     - not routed
+     - 763,274
+   * - r30_t14
+     - global route, failed
+     - 0.244
+     - 0
+     - 0.072
+     - 4,192
+     - not routed
+     - 767,187
+   * - r30_t15
+     - GDS
+     - 1.768
+     - 0
+     - 0.068
+     - 27
+     - 1 (router)
+     - 763,791
+   * - r30_t10 (55%)
+     - global route
+     - 1.367
+     - 0
+     - 0.055
+     - 4
+     - not routed
+     - 784,257
+   * - r30_t11 (50%)
+     - global route
+     - 1.701
+     - 0
+     - 0.069
+     - 1
+     - not routed
+     - 771,859
 
 The records are Placed timing (first_place to place_margin), Channel mouths
 (place_margin to mouths_both), Placement density (store_builder_rtl to
@@ -334,7 +446,9 @@ the eight-lane netlist with the builder of 1.x) and Eight-lane RTL freeze
 of release 2.1 (r21_attempt_1 to r21_attempt_3) and Release 2.1 (release_2_1, commit
 59d7cea, releases 1.0, 1.1 and 2.1 from one clean checkout), ECO of release 2.2
 (eco_2_2, the development build of commit 4009e2b) and Release 2.2 (release_2_2, commit
-2eb915e, all four releases from one clean checkout in one invocation). The ECO runs do not route globally from scratch; their
+2eb915e, all four releases from one clean checkout in one invocation), and Release 3.0
+trial floorplans (r30_t1 to r30_t15, at 60% unless named; WNS, TNS and hold are
+placed, overflow that of the flow's global route after the tree). The ECO runs do not route globally from scratch; their
 overflow is that of the layout of 1.0 that they start from. In the runs that reached GDS without a
 sign-off, WNS and hold are the flow's own final report, and in the runs that
 stopped at global route they are the router's estimates there.

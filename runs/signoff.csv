@@ -75,6 +75,25 @@ dot_id_decoder-release_2_2,setup_slack_ns,0.632173
 dot_id_decoder-release_2_2,synth_cells,44703
 dot_id_decoder-release_2_2,timed_endpoints,64477
 dot_id_decoder-release_2_2,wire_length_um,4.34644e+06
+dot_id_decoder-release_3_0,bench_dot_latency_max,500
+dot_id_decoder-release_3_0,bench_dot_latency_min,159
+dot_id_decoder-release_3_0,bench_score_cycles_per_dot,1.992
+dot_id_decoder-release_3_0,bench_score_lanes,8
+dot_id_decoder-release_3_0,bench_score_latency,8
+dot_id_decoder-release_3_0,cell_area_um2,769693
+dot_id_decoder-release_3_0,core_area_um2,5.07828e+06
+dot_id_decoder-release_3_0,die_area_um2,5.1258e+06
+dot_id_decoder-release_3_0,excepted_endpoints,9332
+dot_id_decoder-release_3_0,exceptions,20
+dot_id_decoder-release_3_0,hold_slack_ns,0.107913
+dot_id_decoder-release_3_0,max_delays_ns,102.5
+dot_id_decoder-release_3_0,period_ns,12.5
+dot_id_decoder-release_3_0,power_mw,139.675
+dot_id_decoder-release_3_0,score_throughput,15.936
+dot_id_decoder-release_3_0,setup_slack_ns,1.56363
+dot_id_decoder-release_3_0,synth_cells,44824
+dot_id_decoder-release_3_0,timed_endpoints,64419
+dot_id_decoder-release_3_0,wire_length_um,4.12008e+06
 dot_id_decoder-x8,bench_dot_latency_max,500
 dot_id_decoder-x8,bench_dot_latency_min,159
 dot_id_decoder-x8,bench_score_cycles_per_dot,1.992

@@ -18,7 +18,7 @@ R30_CHECKS = $(BUILD)/checks/$(R30_RUN)
 R30_FINAL_DEF = $(abspath $(R30_RESULTS)/6_final.def)
 R30_LEFS = $(TECH_LEF) $(CELL_LEF) $(abspath $(R30_WORK)/flow/kit/$(SRAM).lef)
 R30_CHECK_ARGS = CHECK_DEF=$(R30_FINAL_DEF) NETLIST_STAGE=routed CHECKS=../work/checks/$(R30_RUN)_final
-R30_CLAIM_NETLIST = $(R30_WORK)/checks/$(R30_RUN)_final/routed.v
+R30_CLAIM_NETLIST = $(R30_WORK)/checks/$(R30_RUN)_final/layout.v
 
 # the layout digests of the release, for later metal-only changes
 R30_DIGEST = x8/release_3_0.digest
