@@ -667,3 +667,74 @@ layers and ECOs.
      - per-net and per-layer comparison in the ECO record (``make r22-layers``);
        sign-off frozen; mask comparison of the streams (``make r22-masks``)
 
+
+Release 3.0 findings
+--------------------
+
+A review of the plan for release 3.0, the function of 2.2 laid out again in an
+outline from 60% starting utilization, by reading the plan, the floorplan
+document, the trial, release and clock-tree records of 2.x and the macro
+script, over ordinary operation, limits and budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The outline is sized by cell area, but wiring limits it. Signals on
+       met1 to met4 must fit outside the macros, halos and keep-out, an area
+       that falls by about a third at 60%, while the wire falls only by the
+       linear scale; 2.0 and 2.1 already ended global route 7 to 11 tracks
+       over, and the width for crossing a macro row falls from about 780 to
+       about 450 um.
+     - high
+     - Trial floorplans at 60% chosen from 2.0's congestion map, each changing
+       one named lever, judged by overflow, map, wire and placed timing. Of
+       thirteen, the first twelve did not route (721 to 443,217 tracks over).
+       The strips beside the macro rows, 47 and 88 um wide at first, were the
+       limit once the density was raised, and bringing the bank pairs 80 um
+       apart in place of 100 widened both; with two causes of faults in its
+       detailed route removed, that floorplan routes clean at 60%.
+     - run record Release 3.0 trial floorplans (t1 to t15); sign-off routing,
+       drc and goals of 3.0 (die 5,125,790 um2 against at most 5,150,000)
+   * - A2
+     - The height that 3.0 gives up is where relaxation and the claim bitmap
+       stood in 2.x. About 12,600 cells move into the middle channel beside
+       the store, 2.0's tightest gcell, and lengthen the clock trunk.
+     - high
+     - Trials 1 and 2 gave relaxation, the claim bitmap and egress a region of
+       0.3 mm2 beside the store and south-west of it; a region doubled the
+       wire of the first placement and overflowed by 286,000 tracks and more,
+       so the layout of 3.0 has none. With the placement density at 0.55 the
+       claim bitmap stands beside the store in the middle channel, and the
+       channel beside the store is not among the hot spots of the maps.
+     - run record Release 3.0 trial floorplans (t1, t2, t7, t15 and their
+       maps); placed timing at ss in the same record
+   * - A3
+     - "The same rule" shrinks the keep-out with the outline, to about 1,408
+       by 440 um, and a chip that takes 3.0 in place of 2.2 would overlap met1
+       to met4 with its fuse bank.
+     - high
+     - The keep-out keeps the box of 1.x, 1,594.82 by 497.76 um, at the
+       south-east corner (15.5% of the new outline), and the outline is
+       solved with it.
+     - floorplan check of 3.0 with the box, and its bad input with the box of
+       the old rule (``check-floorplan-case`` in ``make r30-checks``); the
+       views' keep-out query; sign-off of 3.0
+   * - A4
+     - The two clock goals conflict: evening out the routed tree of 2.1 took
+       the skew from 0.378 to 0.277 ns and L from 3.500 to 3.772 ns, and the
+       record names placement as the cause.
+     - medium
+     - Three attempts: relaxation held near the root by a region (no route),
+       the tree builder's settings (a slew aim of 0.12 ns took L from 4.487
+       to 3.704 ns on one placement), and more clock gate clones and a tighter
+       routed evening (skew 0.291 ns at L = 4.218 ns). The layout of 3.0, whose
+       placement moved once more when the revision cells were held in one row,
+       has L = 4.328 ns and a skew of 0.350 ns; both miss 2.2 and are listed.
+     - run record Clock tree of release 3.0; sign-off clocks of 3.0

@@ -299,6 +299,68 @@ and 2,450 um finds fewer of those kinds there. A later metal-only release of
 2.2 starts from its layout as 2.2 started from 2.1, with a metal digest of 2.2
 committed first.
 
+Release 3.0
+-----------
+
+Release 3.0 is the function of 2.2 laid out again in a smaller outline, for a
+chip that gives the decoder a smaller slot. Its registers, address map, ports,
+port budgets, clocks, modes, rate and scoring latency are those of 2.2, with the
+claim rule of 2.2 built as ordinary logic, and VERSION reads 0x0D1D0300 (metal
+revision 0x00 from the eight tie cells). 2.2 stays the grade for the outline
+of 1.x. ``make r30-views`` writes the views of 3.0 into build/r30/work/handoff,
+``make r30-handoff`` adds the stream, the netlist and the parasitics of each
+corner and reads the views back against the sign-off of 3.0, and the abstract
+and Liberty views are committed in handoff/3.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 2.2
+     - 3.0
+   * - Outline
+     - 3,190.10 x 1,993.76 um (6,360,294 um2)
+     - 2,863.96 x 1,789.76 um (5,125,790 um2)
+   * - Keep-out for the fuse bank, no cells and no met1 to met4
+     - 1,594.82 x 497.76 um at the south-east corner, from x = 1,595.28 um
+     - the same box at the south-east corner, from x = 1,269.14 um
+   * - Signal pins
+     - 197 on the edges and in the order of 1.0
+     - the same names on the same edges in the same order, at the positions of
+       the table below
+   * - Supply feed points
+     - met5 strap ends on the west and east edges, VDD at y = 32.64 + 27.2 k um
+       and VSS at y = 19.04 + 27.2 k um, 72 and 73 on either edge
+     - the same pitch and offsets, 65 of each on either edge up to y = 1,773.44
+       um, at x = 0 and 2,863.96 um
+   * - VERSION
+     - 0x0D1D0202
+     - 0x0D1D0300
+   * - Insertion delay L of core_clk, ss and ff; skew at ss
+     - 3.772 ns and 1.402 ns; 0.276 ns
+     - 4.328 ns and 1.606 ns; 0.350 ns
+   * - Insertion delay L of reg_clk, ss and ff
+     - 1.173 ns and 0.431 ns
+     - 1.377 ns and 0.494 ns
+   * - Port skew
+     - 0.105 ns
+     - 0.159 ns
+   * - Power on the workload (estimate)
+     - 140.2 mW
+     - 139.7 mW
+
+A chip that takes 3.0 in place of 2.2 keeps its fuse bank where it was if the
+block's south-east corner stays where that of 2.2 stood, that is with the block
+326.14 um further east and 203.99 um lower at its north edge than 2.2. It
+moves its wiring to the pins of the table below, feeds the grid at the strap
+ends of the new edges, reads the new abstract and timing views, and expects
+VERSION 0x0D1D0300. The clock arrives later inside 3.0 than inside 2.2, by
+0.556 ns at ss, which the port budgets of the specification already cover
+(sign-off slack of 3.0), and a top that balances its own tree to the block's
+must take the figures above. Nothing else at the ports changes.
+
+.. include:: pins_3_0.rst
+
 Boot sequence
 -------------
 

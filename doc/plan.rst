@@ -929,3 +929,60 @@ layout. Metal fill of met1 to met3 within 3 um of their wires is cleared. The
 masks that may change are therefore mcon, met1, via, met2, via2 and met3, and
 li1, via3, met4, via4 and met5 stay as in 2.1.
 
+
+Release 3.0
+-----------
+
+Release 3.0 is the function of 2.2 laid out again in a smaller outline, for a
+chip that gives the decoder a smaller slot; 2.2 stays the grade for the outline
+of 1.x. Its registers, address map, ports, port budgets, clocks, modes, rate
+and scoring latency are those of 2.2, with the claim rule of 2.2 synthesized as
+ordinary logic, and VERSION reads 0x0D1D0300, the metal revision 0x00 from the
+eight tie cells. The source is the tree of 2.2 with the patch
+``x8/release_3_0.patch``, applied to a copy by ``make r30-source``; the RTL is
+frozen as it stands.
+
+.. list-table:: Release 3.0 against 2.2
+   :header-rows: 1
+
+   * - Item
+     - 2.2
+     - 3.0
+   * - Outline
+     - 3,190.10 x 1,993.76 um
+     - 2,863.96 x 1,789.76 um, solved for 60% with the keep-out box held
+   * - Keep-out
+     - 1,594.82 x 497.76 um at the south-east corner
+     - the same box at the south-east corner, 15.5% of the outline
+   * - Macro rows
+     - two rows of five; halves 60 um and bank pairs 100 um apart
+     - the same rows, columns and orientations; bank pairs and store 80 um apart
+   * - Pins
+     - the positions of 1.0
+     - the edges and order of 1.0, moved along the new edges
+   * - Placement density
+     - 0.40
+     - 0.55
+   * - Clock tree
+     - slew aim of the libraries; skew 0.276 ns, L 3.772 ns at ss
+     - slew aim of 0.12 ns at the registers; skew 0.350 ns, L 4.328 ns at ss,
+       both open
+   * - Spare clusters
+     - 73
+     - 52, by the same rules (every point within 245 um, at most 3% of the
+       cells)
+
+The floorplan document gives the outline and its solution, and the run records
+Release 3.0 trial floorplans and Clock tree of release 3.0 the trials that led
+to the figures above. At 60% the floorplan routes only because the strips
+beside the macro rows are wide enough for the ingress on the west and for the
+drivers of the store's port-1 address pins on the east; a narrower strip
+overflowed in every trial. The metal revision cells are placed at the centre
+of their loads after the global placement as well as after the first one,
+since a held tie net takes no antenna diode, and rows end three sites short of
+the keep-out's west edge.
+
+Digests of the routed layout's components (``x8/release_3_0.digest``) and of
+its metal from li1 to met5 (``x8/release_3_0.metal``) are committed at release,
+and ``make r30-digest`` and ``make r30-metal`` compare every rebuild with them,
+so that a later metal-only change of 3.0 starts from the released layout.

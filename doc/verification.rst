@@ -424,6 +424,88 @@ The fold of clock gate clones before the routed proof has its own bad input
 since 2.2: ``make r21-fold-case`` moves the enable of one clone to the enable of
 another gate, and the fold must refuse it.
 
+Release 3.0
+-----------
+
+Release 3.0 is the RTL of 2.2 with VERSION 0x0D1D0300 and metal revision 0x00.
+Its patch ``x8/release_3_0.patch`` is applied after those of 1.1, 2.0, 2.1 and
+2.2 by ``make r30-source``, in build/r30/source, and ``make r30-sources`` lists
+its RTL files in compile order. The testbench is unchanged. The runs of 2.2
+are run on its RTL and routed netlist, with second_claims extended by three
+frames in which CONF_MIN is written without a commit, so that the shadow value
+differs from the active one, first lower and then higher (run with the active
+value at 15, then 2 twice).
+
+The claim term has mutants of its own, each a sed edit of a copy of the RTL,
+and each must fail second_claims on the RTL (``make r30-claim-mutants``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Edit
+     - Killed by
+   * - term_dropped
+     - take_second without the CONF_MIN term
+     - the refused cases at CONF_MIN 2 to 15
+   * - greater
+     - ``>=`` made ``>``
+     - conf1 = 2 x CONF_MIN and 2 x CONF_MIN + 1
+   * - low_bits
+     - ``max(1, conf1[2:0])`` in place of ``max(1, conf1 >> 1)``
+     - the refused cases
+   * - quarter
+     - ``max(1, conf1 >> 2)``
+     - the claimed cases
+   * - no_floor
+     - ``conf1 >> 1`` without the floor of 1
+     - conf1 = 1 at CONF_MIN = 1, one case only
+   * - shadow_min
+     - the shadow CONF_MIN compared in place of the active one
+     - the three frames with a pending write; the cases of 2.2 alone let it
+       survive, since every frame of them follows a commit
+
+The check fails on the RTL of 2.1 with the cases of 3.0, whose unchanged copy
+already fails second_claims (``make r30-claim-mutants-case``). The unhalved
+conf1 is not a mutant of its own: pass 1 already clears every confidence below
+CONF_MIN, so it behaves as term_dropped.
+
+The own checks of 3.0 are those of 2.1, read from the layout of 3.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+     - Bad input it must fail on
+   * - ``check-floorplan``
+     - the outline that the flow fixes, utilization at the floorplan within a
+       point of 60%, the keep-out as the fuse bank's box at the south-east
+       corner, free of cells and of met1 to met4, the macros in their columns
+       and gaps, pins on their edges and in the order of the abstract of 1.0,
+       supply pins, and the nine chains
+     - ``check-floorplan-case``: a macro moved into the keep-out, the die a
+       site wider, a floorplan with one macro taken out (utilization off its
+       target), and one whose keep-out is the east half of the south quarter
+   * - ``r30-pins``
+     - the abstract's signal pins keep the name, direction, layer, shape size
+       and edge of 1.0, in the same order along every edge
+     - ``r30-pins-case``: dot_in_valid moved to the far end of the west edge
+   * - ``check-spares``, ``check-revision``
+     - every flip-flop within 250 um of a cluster, the kinds and ties of 2.1,
+       and revision 0x00 from the tie cells with VERSION 0x0D1D0300 on the RTL
+       and the routed netlist
+     - as for 2.1
+   * - ``r30-digest``, ``r30-metal``
+     - components and metal of every layer against the digests committed at
+       release, for later metal-only changes
+     - ``r30-digest-case`` (a cell moved by a site), ``r30-metal-case`` (a
+       met4 segment moved by a track)
+   * - ``r30-rate``, ``check-latency``, ``r30-claims``
+     - the workload at 2.0 cycles a dot or less and scoring latency 8 on the
+       RTL and routed netlist, and second_claims on both
+     - as for 2.0 and 2.2
+
 Known weaknesses
 ----------------
 

@@ -9,14 +9,25 @@ projector ID. It is one flat block, `dot_id_decoder`, on sky130hd at 80 MHz,
 with ten sky130_sram_1kbyte_1rw1r_32x256_8 macros: eight for the pattern table
 and two for the dot store.
 
-<img src="runs/release/routed.png" alt="routed layout of release 1.0" width="45%"> <img src="runs/release_2_1/routed.png" alt="routed layout of release 2.1" width="45%">
+<img src="runs/release/routed.png" alt="routed layout of release 1.0" width="32%"> <img src="runs/release_2_1/routed.png" alt="routed layout of release 2.1" width="32%"> <img src="runs/release_3_0/routed.png" alt="routed layout of release 3.0" width="29%">
 
-Routed layouts of release 1.0 (left, four lanes; 1.1 changes it by 146 cells)
-and release 2.1 (right, eight lanes with 73 spare clusters, in the same
-footprint).
+Routed layouts of release 1.0 (left, four lanes; 1.1 changes it by 146 cells),
+release 2.1 (middle, eight lanes with 73 spare clusters, in the same
+footprint) and release 3.0 (right, the eight-lane function of 2.2 in an
+outline 19% smaller, drawn to the same scale).
 
-**Status: releases 1.0, 1.1, 2.1 and 2.2 signed off together, from one clean
-checkout in one invocation of `make signoff`; 2.0 signed off before them.**
+**Status: releases 1.0, 1.1, 2.1, 2.2 and 3.0 signed off together, from one
+clean checkout in one invocation of `make signoff`; 2.0 signed off before
+them.** Release 3.0 is commit e0d1c36: the function of 2.2 laid out again in an
+outline solved for 60% starting utilization, 2,863.96 by 1,789.76 um (19% less
+than 2.x), with the fuse bank's keep-out box of 1.x at its south-east corner
+and the pins of 1.0 on the same edges in the same order, for a chip that gives
+the decoder a smaller slot (doc/integration.rst, Release 3.0). VERSION reads
+0x0D1D0300. Its clock tree is later than that of 2.2 (L 4.328 against 3.772 ns
+at ss, skew 0.350 against 0.276 ns), which stays open
+(runs/clock_tree_3_0.rst). The trial floorplans that led to its outline are in
+runs/r30_trials.rst, and its release run in runs/release_3_0.rst.
+
 Release 2.2 is commit 2eb915e: release 2.1 with the claim of a dot's second
 candidate held to CONF_MIN, so that no dot leaves labelled below CONF_MIN, and
 VERSION 0x0D1D0202 (doc/interface.rst, Releases). It is a metal-only ECO of the
@@ -31,7 +42,7 @@ the committed component and metal digests of 2.1. From a clean checkout of
 2eb915e with an empty build/ and 8 threads, `make signoff
 SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for 1.0, 1.1, 2.1 and 2.2 with every
 own check passing, two sign-offs at a time, in 81 minutes
-(runs/release_2_2.rst).
+(runs/release_2_2.rst); the release run of 3.0 signed it off again with 3.0.
 
 Release 2.1 (commit 59d7cea) is the eight-lane grade of 2.0 laid out again for
 metal-only changes, with 73 spare clusters, VERSION 0x0D1D0201 from eight tie
@@ -47,45 +58,47 @@ them, where 1.0 wraps, and reads VERSION as 0x0D1D0101 (doc/interface.rst,
 Releases). It reaches the layout of 1.0 as a functional ECO: 66 cells copied in
 at seven roots, 80 repair buffers, 32 dead cells removed, no cell of 1.0 moved
 or resized, and 437 nets with new wires (runs/eco_1_1.rst). The views of the
-releases are in handoff/ (1.0), handoff/1.1, handoff/2.0, handoff/2.1 and
-handoff/2.2.
+releases are in handoff/ (1.0), handoff/1.1, handoff/2.0, handoff/2.1,
+handoff/2.2 and handoff/3.0.
 
 ## Targets and results
 
-Figures of 1.0, 1.1, 2.1 and 2.2 come from the release run of commit 2eb915e
-(runs/release_2_2.rst), which gave the same figures for 1.0, 1.1 and 2.1 as
-their earlier release runs: 2.1 that of commit 59d7cea
+Figures of 3.0 come from the release run of commit e0d1c36
+(runs/release_3_0.rst), which gave the same figures for 1.0, 1.1, 2.1 and 2.2
+as the release run of commit 2eb915e (runs/release_2_2.rst). Figures of 1.0,
+1.1, 2.1 and 2.2 come from that run, which gave the same figures for 1.0, 1.1
+and 2.1 as their earlier release runs: 2.1 that of commit 59d7cea
 (runs/release_2_1.rst), those of 2.0 from the release run of commit d109944
 (runs/release_2_0.rst), those of 1.1 from the release run of commit 62a245c
 (runs/release_1_1.rst), and those of 1.0 from the release run of commit
 d5d2fc6 (runs/release.rst), unless another run is named. Figures that rest on the SRAMs' typical-only timing view are estimates.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 2.2 | Run |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| core_clk | 80 MHz at ss_100C_1v60 | setup +1.634 ns, hold +0.051 ns | setup +1.637 ns, hold +0.050 ns | setup +1.302 ns, hold +0.097 ns | setup +1.543 ns, hold +0.095 ns | setup +0.632 ns (through the patch), hold +0.095 ns | sign-off slack |
-| Scan shift | 25 MHz | setup +17.547 ns | setup +17.547 ns | setup +16.944 ns | setup +17.368 ns | setup +17.368 ns | sign-off slack |
-| Setup and hold uncertainty | 375 ps and 50 ps | in the constraints | the same constraints | the same constraints | the same constraints | the same constraints | sign-off sdc |
-| Throughput | one dot every 16/lanes cycles; 2 cycles planned | 4 lanes, 4.000 cycles per dot, so 16.0 | the same | 8 lanes, 1.992 cycles per dot on mixed rows, so 15.9 (2.185 with the builder of 1.x) | as 2.0: 8 lanes, 1.992 cycles per dot, so 15.9 | as 2.0: 8 lanes, 1.992 cycles per dot, so 15.9 | bench test=workload, make x8-rate, x8-rate-case |
-| Scoring latency | top two within 9 cycles | 9 cycles on RTL and netlists | 9 cycles on RTL and netlists | 8 cycles on RTL and netlists | 8 cycles on RTL and netlists | 8 cycles on RTL and netlists | bench test=workload, make check-latency |
-| Dot latency, dot_in to dot_out |  | 345 to 1217 cycles | 345 to 1217 cycles | 159 to 500 cycles (mixed-row workload) | 159 to 500 cycles (mixed-row workload) | 159 to 500 cycles (mixed-row workload) | bench test=workload, make check-latency |
-| Event counters |  | wrap at 16 bits | hold at 0xFFFF until cleared, shown past 65,536 events on RTL and routed netlist, proved on cfg_regs | as 1.1 (the same RTL of cfg_regs) | as 1.1 | as 1.1 | make eco-saturation-*, make eco-prove |
-| Macros | ten 256x32, none of the withdrawn shape | ten | the same ten | the same ten, same names and places | the same ten, same names and places | the same ten, same names and places | make check-withdrawn, check-floorplan |
-| Cells | about 38,000 (estimate) | 40,753 at synthesis, 58,056 placed | 40,791 at synthesis, 58,170 placed | 44,800 at synthesis (15,025 flip-flops), 64,159 placed | 44,526 at synthesis (15,025 flip-flops), 63,215 placed, 1,241 of them spare (2.8%) | 44,703 at synthesis; the 63,215 placed cells of 2.1, 43 of its spares used | sign-off size, placement |
-| Outline | about 1.6:1 from 46% utilization; die at most 6,361,000 um2 | 3,190.10 by 1,993.76 um (6,360,294 um2); 42.2% of the core | the same outline; 42.2% | the same outline; 47.0% at the floorplan by the own check, 43.3% of the core | the same outline; 47.0% at the floorplan by the own check, 43.4% of the core | the outline and cells of 2.1; 43.4% of the core | make check-floorplan, sign-off goals |
-| Keep-out | south-east eighth, no cells or met1 to met4 | empty, fill included | empty (frozen placement, fill removal of 1.0, views' keep-out query) | empty (placed layout) | empty (placed layout, spare check) | empty (routed floorplan check, mask comparison) | make check-floorplan, make views, make r22-checks, r22-masks |
-| Pins | sides and order of 1.x | 199 pins | the same | the same 199 pins and shapes as 1.0 | the same 199 pins and shapes as 1.0 | the same 199 pins and shapes as 1.0 and 2.1 | make x8-pins, r21-pins, r22-pins |
-| Layers | signals met1 to met4, grid met4 and met5 | no signal above met4 | no signal above met4 | no signal above met4 | no signal above met4 | no signal above met4; the patch on met1 to met3 | sign-off routing |
-| Port budgets | 5.0, 5.6 and 20 ns | met; port skew 0.092 ns | met; port skew 0.087 ns | met; port skew 0.111 ns | met; port skew 0.105 ns | met; port skew 0.105 ns | sign-off slack, clocks |
-| Clock tree |  | skew 0.304 ns, L of core_clk 3.338 ns (ss), 1.236 ns (ff) | cells and sinks of 1.0; skew 0.291 ns, L 3.343 ns (ss), 1.237 ns (ff) | skew 0.529 ns, L 4.003 ns (ss), 1.488 ns (ff) | skew 0.277 ns, L of core_clk 3.772 ns (ss), 1.402 ns (ff); L at ss above 1.1, open | the tree of 2.1 unchanged (frozen clock_tree); skew 0.276 ns, L 3.772 ns (ss), 1.402 ns (ff); L at ss above 1.1, open | sign-off clocks, integration notes, runs/clock_tree_2_1.rst |
-| Scan | full scan, one chain per domain | 8 core_clk chains and the reg_clk chain of 87 | the same | 8 core_clk chains of 1,867 or 1,868 and the reg_clk chain of 87 | as 2.0; 146 spare flip-flops outside the chains | as 2.1 | make check-scan, x8-checks, r21-checks, r22-checks |
-| Static IR drop | 3% per rail, shared with the chip grid | 0.52% (9.4 mV) (estimate) | 0.52% (9.4 mV) (estimate) | 0.54% (9.6 mV) (estimate) | 0.52% (9.4 mV) (estimate) | 0.52% (9.4 mV) (estimate) | sign-off ir |
-| Power |  | 131.9 mW on the workload (estimate) | 131.9 mW (estimate) | 139.5 mW (estimate) | 140.2 mW (estimate) | 140.2 mW (estimate) | sign-off power |
-| DRC, LVS | clean | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off drc, lvs |
-| Equivalence, routed netlist |  | proved equal to the RTL, scan_en at 0 | proved equal to the patched RTL, scan_en at 0 | proved equal to the eight-lane RTL, scan_en at 0 | proved equal to the RTL of 2.1, scan_en at 0, clock gate clones folded back | proved equal to the RTL of 2.2, scan_en at 0, clock gate clones folded back | make equiv-routed, eco-equiv-routed, x8-checks, r21-checks, r22-checks |
-| ECO |  |  | 146 cells added, 32 removed, 0 resized or moved, 437 nets rerouted, against goals of 300, 250 and 1,500 |  | laid out for metal-only ECOs: 73 spare clusters within 250 um of every flip-flop, eight revision tie cells, layout digest | metal only: 0 cells added, removed, resized or moved, 72 nets rerouted (the 71 of the patch and the fill) against a ceiling of 72; 43 spare cells; masks of mcon to met3 changed, li1 and via3 to met5 equal to 2.1 | sign-off frozen, goals; make r21-checks, r21-digest, r22-checks, r22-masks, r22-layers; runs/eco_2_2.rst |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20 | sign-off coverage, mutants |
-| Hand-off views | GDS, abstract, timing models, latency | 24 of 24 slack comparisons within 9 ps | the same 199 pins as 1.0; 24 of 24 within 9 ps; SPEF of each corner | the same 199 pins as 1.0; 24 of 24 within 6 ps; SPEF of each corner | the same 199 pins as 1.0; SPEF of each corner; read back | the same 199 pins as 1.0; SPEF of each corner; read back | make handoff, eco-handoff, x8-handoff, r21-handoff, r22-handoff |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 32 checks | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 32 checks, with [frozen] and the ECO goals | runs/release_1_1.rst, runs/release_2_0.rst, runs/release_2_1.rst, runs/release_2_2.rst |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 2.2 | Release 3.0 | Run |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| core_clk | 80 MHz at ss_100C_1v60 | setup +1.634 ns, hold +0.051 ns | setup +1.637 ns, hold +0.050 ns | setup +1.302 ns, hold +0.097 ns | setup +1.543 ns, hold +0.095 ns | setup +0.632 ns (through the patch), hold +0.095 ns | setup +1.564 ns, hold +0.108 ns | sign-off slack |
+| Scan shift | 25 MHz | setup +17.547 ns | setup +17.547 ns | setup +16.944 ns | setup +17.368 ns | setup +17.368 ns | setup +16.053 ns | sign-off slack |
+| Setup and hold uncertainty | 375 ps and 50 ps | in the constraints | the same constraints | the same constraints | the same constraints | the same constraints | the same constraints | sign-off sdc |
+| Throughput | one dot every 16/lanes cycles; 2 cycles planned | 4 lanes, 4.000 cycles per dot, so 16.0 | the same | 8 lanes, 1.992 cycles per dot on mixed rows, so 15.9 (2.185 with the builder of 1.x) | as 2.0: 8 lanes, 1.992 cycles per dot, so 15.9 | as 2.0: 8 lanes, 1.992 cycles per dot, so 15.9 | as 2.0: 8 lanes, 1.992 cycles per dot, so 15.9 | bench test=workload, make x8-rate, x8-rate-case |
+| Scoring latency | top two within 9 cycles | 9 cycles on RTL and netlists | 9 cycles on RTL and netlists | 8 cycles on RTL and netlists | 8 cycles on RTL and netlists | 8 cycles on RTL and netlists | 8 cycles on RTL and netlists | bench test=workload, make check-latency |
+| Dot latency, dot_in to dot_out |  | 345 to 1217 cycles | 345 to 1217 cycles | 159 to 500 cycles (mixed-row workload) | 159 to 500 cycles (mixed-row workload) | 159 to 500 cycles (mixed-row workload) | 159 to 500 cycles (mixed-row workload) | bench test=workload, make check-latency |
+| Event counters |  | wrap at 16 bits | hold at 0xFFFF until cleared, shown past 65,536 events on RTL and routed netlist, proved on cfg_regs | as 1.1 (the same RTL of cfg_regs) | as 1.1 | as 1.1 | as 1.1 | make eco-saturation-*, make eco-prove |
+| Macros | ten 256x32, none of the withdrawn shape | ten | the same ten | the same ten, same names and places | the same ten, same names and places | the same ten, same names and places | the same ten, same names, columns and orientations; bank pairs 80 um apart | make check-withdrawn, check-floorplan |
+| Cells | about 38,000 (estimate) | 40,753 at synthesis, 58,056 placed | 40,791 at synthesis, 58,170 placed | 44,800 at synthesis (15,025 flip-flops), 64,159 placed | 44,526 at synthesis (15,025 flip-flops), 63,215 placed, 1,241 of them spare (2.8%) | 44,703 at synthesis; the 63,215 placed cells of 2.1, 43 of its spares used | 44,824 at synthesis, 64,614 placed, 884 of them spare (2.0%) | sign-off size, placement |
+| Outline | about 1.6:1 from 46% utilization; die at most 6,361,000 um2 | 3,190.10 by 1,993.76 um (6,360,294 um2); 42.2% of the core | the same outline; 42.2% | the same outline; 47.0% at the floorplan by the own check, 43.3% of the core | the same outline; 47.0% at the floorplan by the own check, 43.4% of the core | the outline and cells of 2.1; 43.4% of the core | 2,863.96 by 1,789.76 um (5,125,801 um2 by sign-off) from 60%; 60.0% at the floorplan by the own check, 53.5% of the core | make check-floorplan, r30-checks, sign-off goals, runs/r30_trials.rst |
+| Keep-out | south-east eighth, no cells or met1 to met4 | empty, fill included | empty (frozen placement, fill removal of 1.0, views' keep-out query) | empty (placed layout) | empty (placed layout, spare check) | empty (routed floorplan check, mask comparison) | the fuse bank's box of 1.x at the south-east corner, empty (floorplan check and its bad input with the smaller box) | make check-floorplan, make views, make r22-checks, r22-masks |
+| Pins | sides and order of 1.x | 199 pins | the same | the same 199 pins and shapes as 1.0 | the same 199 pins and shapes as 1.0 | the same 199 pins and shapes as 1.0 and 2.1 | the same 197 signal pins on the same edges in the order of 1.0, at new places | make x8-pins, r21-pins, r22-pins, r30-pins |
+| Layers | signals met1 to met4, grid met4 and met5 | no signal above met4 | no signal above met4 | no signal above met4 | no signal above met4 | no signal above met4; the patch on met1 to met3 | no signal above met4 | sign-off routing |
+| Port budgets | 5.0, 5.6 and 20 ns | met; port skew 0.092 ns | met; port skew 0.087 ns | met; port skew 0.111 ns | met; port skew 0.105 ns | met; port skew 0.105 ns | met; port skew 0.159 ns | sign-off slack, clocks |
+| Clock tree |  | skew 0.304 ns, L of core_clk 3.338 ns (ss), 1.236 ns (ff) | cells and sinks of 1.0; skew 0.291 ns, L 3.343 ns (ss), 1.237 ns (ff) | skew 0.529 ns, L 4.003 ns (ss), 1.488 ns (ff) | skew 0.277 ns, L of core_clk 3.772 ns (ss), 1.402 ns (ff); L at ss above 1.1, open | the tree of 2.1 unchanged (frozen clock_tree); skew 0.276 ns, L 3.772 ns (ss), 1.402 ns (ff); L at ss above 1.1, open | skew 0.350 ns, L of core_clk 4.328 ns (ss), 1.606 ns (ff); both above 2.2, open | sign-off clocks, integration notes, runs/clock_tree_2_1.rst, runs/clock_tree_3_0.rst |
+| Scan | full scan, one chain per domain | 8 core_clk chains and the reg_clk chain of 87 | the same | 8 core_clk chains of 1,867 or 1,868 and the reg_clk chain of 87 | as 2.0; 146 spare flip-flops outside the chains | as 2.1 | as 2.1; 104 spare flip-flops outside the chains | make check-scan, x8-checks, r21-checks, r22-checks |
+| Static IR drop | 3% per rail, shared with the chip grid | 0.52% (9.4 mV) (estimate) | 0.52% (9.4 mV) (estimate) | 0.54% (9.6 mV) (estimate) | 0.52% (9.4 mV) (estimate) | 0.52% (9.4 mV) (estimate) | 0.46% (8.3 mV) (estimate) | sign-off ir |
+| Power |  | 131.9 mW on the workload (estimate) | 131.9 mW (estimate) | 139.5 mW (estimate) | 140.2 mW (estimate) | 140.2 mW (estimate) | 139.7 mW (estimate) | sign-off power |
+| DRC, LVS | clean | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off drc, lvs |
+| Equivalence, routed netlist |  | proved equal to the RTL, scan_en at 0 | proved equal to the patched RTL, scan_en at 0 | proved equal to the eight-lane RTL, scan_en at 0 | proved equal to the RTL of 2.1, scan_en at 0, clock gate clones folded back | proved equal to the RTL of 2.2, scan_en at 0, clock gate clones folded back | proved equal to the RTL of 3.0, scan_en at 0, clock gate clones folded back | make equiv-routed, eco-equiv-routed, x8-checks, r21-checks, r22-checks |
+| ECO |  |  | 146 cells added, 32 removed, 0 resized or moved, 437 nets rerouted, against goals of 300, 250 and 1,500 |  | laid out for metal-only ECOs: 73 spare clusters within 250 um of every flip-flop, eight revision tie cells, layout digest | metal only: 0 cells added, removed, resized or moved, 72 nets rerouted (the 71 of the patch and the fill) against a ceiling of 72; 43 spare cells; masks of mcon to met3 changed, li1 and via3 to met5 equal to 2.1 | laid out for metal-only ECOs: 52 spare clusters, revision tie cells, component and metal digests | sign-off frozen, goals; make r21-checks, r21-digest, r22-checks, r22-masks, r22-layers; runs/eco_2_2.rst |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20; six mutants of the claim term, all killed | sign-off coverage, mutants |
+| Hand-off views | GDS, abstract, timing models, latency | 24 of 24 slack comparisons within 9 ps | the same 199 pins as 1.0; 24 of 24 within 9 ps; SPEF of each corner | the same 199 pins as 1.0; 24 of 24 within 6 ps; SPEF of each corner | the same 199 pins as 1.0; SPEF of each corner; read back | the same 199 pins as 1.0; SPEF of each corner; read back | 197 signal pins in the order of 1.0; SPEF of each corner; read back | make handoff, eco-handoff, x8-handoff, r21-handoff, r22-handoff |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 32 checks | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 32 checks, with [frozen] and the ECO goals | SIGNOFF PASS under --release, 30 checks | runs/release_1_1.rst, runs/release_2_0.rst, runs/release_2_1.rst, runs/release_2_2.rst, runs/release_3_0.rst |
 
 ## Closed and open
 
@@ -123,10 +136,38 @@ above stay unchanged (N3), the committed spare map and its check, the
 revision check at 0x02 with two bad inputs, the mask comparison of the
 streams, its views read back with the pins of 1.0 and 2.1, the bad input of
 the clock gate clone fold, and the release run of all four releases in one
-invocation.
+invocation. For release 3.0: the outline solved for 60% with the fuse
+bank's box held (A3), fifteen trial floorplans to global route with their
+reasons, overflow, maps, wire and placed timing, and one chosen that routes
+clean at 60% (A1), the die goal written before the trials and met, the pins of
+1.0 in their order on the new edges with their check and its bad input, the
+floorplan check with the box and the 60% and their bad inputs, 52 spare
+clusters by the rules of 2.1, revision 0x00, six mutants of the claim term all
+killed after a new second_claims case for the shadow CONF_MIN, the routed proof
+and own checks, the committed views, digests and pin table, the integration
+notes for a chip that takes 3.0 in place of 2.2, and the release run of all
+five releases in one invocation.
 
 Open:
 
+- the clock tree of 3.0 is later than that of 2.2: L of core_clk 4.328 ns at
+  ss against 3.772 ns, and skew 0.350 ns against 0.276 ns, after three
+  attempts (a region for relaxation, which did not route; tree settings, the
+  best of which reached 3.704 ns at a skew of 0.373 ns on one placement; clock
+  gate clones and a tighter routed evening, 0.291 ns at 4.218 ns), so the
+  plan's "no worse than 2.2" and the aim of 1.1's 3.343 ns are both missed; the
+  cause is the placement of relaxation's front end in the south-west corner
+  (runs/clock_tree_3_0.rst, review row A4);
+- regions, which the plan asks for the late units of 3.0 (A2), doubled the
+  wire of the first placement and did not route in any trial, so the layout
+  of 3.0 has none (runs/r30_trials.rst);
+- the cases of 2.2 let the claim-term mutant that compares the shadow CONF_MIN
+  survive; 3.0 adds the case that kills it, and 2.2 keeps its released cases;
+- the dot ports of 3.0 are squeezed to the height of the middle channel, so
+  their spacing differs from that of 1.0 while their order and edges are kept;
+- two trials that differ by 14 um of strip width ended 721 and 4,192 tracks
+  over, so the margin of the 60% floorplan against a change of the netlist or
+  the tools is unknown;
 - release 2.0 meets its rate on the frame of its workload with about 3 cycles
   to spare; on 12 more frames drawn under the same rules, 10 read 1.934 to
   1.995 cycles a dot and 2 read 2.014 and 2.037 (`make x8-rate-frames`), from
@@ -198,7 +239,7 @@ Open:
     make ci            # what CI runs: functional sign-off checks, the flow through placement, equivalence, early sign-off, floorplan checks, the bench, proof, full count and term mutants of release 1.1, the patch of release 2.0, the model, bench and flow through placement of release 2.1, and the model, bench and claim cases of release 2.2
     make place         # synthesis, floorplan, placement in build/flow/base
     make cases         # regenerate the bench scripts from the reference model
-    make signoff       # releases 1.0 then 1.1 beside 2.1 then 2.2: every stage to GDS, both ECOs, the views, the four sign-off runs and the own checks, two sign-offs at a time (outside CI)
+    make signoff       # releases 1.0, 1.1 then 3.0 beside 2.1 then 2.2: every stage to GDS, both ECOs, the views, the five sign-off runs and the own checks, two sign-offs at a time (outside CI)
     make views         # abstract LEF, Liberty per corner and plain SDC per mode in build/handoff
     make handoff       # the views with GDS, netlist and SPEF in build/handoff, then make check-handoff
     make handoff-update  # copy the built LEF and Liberty into handoff/, where they are committed
@@ -250,6 +291,16 @@ Open:
     make r22-judge     # release 2.2: the patch judged on its global routes (r22-taps: the tapped nets at sign-off)
     make r22-signoff   # release 2.2: its sign-off, with [frozen] and the ECO goals
     make signoff-2.2   # release 2.2: the ECO, views, sign-off and own checks, after signoff-2.1 in the lane of 2.x
+    make r30-source    # release 3.0: the patches of 1.1, 2.0, 2.1, 2.2 and 3.0 applied to a copy of the tree in build/r30/source
+    make r30-sources   # release 3.0: its RTL files in compile order
+    make r30-place     # release 3.0: any target of the tree's make file, run inside the copy (r30-gds, r30-views, r30-outline, ...)
+    make r30-checks    # release 3.0: routed proof, scan, reset, latency, floorplan, spares and revision, with their bad inputs
+    make r30-claims    # release 3.0: second_claims on its RTL and routed netlist
+    make r30-claim-mutants       # release 3.0: six mutants of the claim term, each must fail second_claims (-case: on 2.1, must fail)
+    make r30-pins      # release 3.0: the abstract's pins on the edges and in the order of 1.0 (r30-pins-case must fail)
+    make r30-digest    # release 3.0: components and metal against the committed digests (r30-metal, -case targets must fail)
+    make r30-handoff   # release 3.0: views, GDS, netlist and SPEF of each corner, read back (r30-handoff-update, r30-pin-table)
+    make signoff-3.0   # release 3.0: its layout, views, sign-off and own checks, after 1.1 in the lane of 1.x
 
 The test command is `make ci`. `build/` may be a link to a cache folder.
 
@@ -272,3 +323,4 @@ which also says which tool runs each step.
 - [runs/x8_rtl_freeze.rst](runs/x8_rtl_freeze.rst), [runs/x8_trial_1.rst](runs/x8_trial_1.rst) and [runs/x8_trial_2.rst](runs/x8_trial_2.rst): the eight-lane RTL freeze and the trial floorplans of 2.0
 - [runs/clock_tree_2_1.rst](runs/clock_tree_2_1.rst) and [runs/release_2_1.rst](runs/release_2_1.rst): the clock tree and the release run of 2.1
 - [runs/eco_2_2.rst](runs/eco_2_2.rst) and [runs/release_2_2.rst](runs/release_2_2.rst): the ECO and the release run of 2.2
+- [runs/r30_trials.rst](runs/r30_trials.rst), [runs/clock_tree_3_0.rst](runs/clock_tree_3_0.rst) and [runs/release_3_0.rst](runs/release_3_0.rst): the trial floorplans, the clock tree and the release run of 3.0
