@@ -229,7 +229,10 @@ Open:
   dot_in_data port paths counted from the mean clock arrival; paths inside the
   block keep more (runs/release.rst);
 - duplicates lists new repeats: the argument and file checks at the head of
-  scripts/check_rate.sh and scripts/check_term_mutants.sh;
+  scripts/check_rate.sh, scripts/check_term_mutants.sh,
+  scripts/check_claim_rule.sh and scripts/check_claim_mutants.sh, and the
+  per-release targets of x8/release_3_0.mk (source, views, hand-off, digests),
+  which repeat those of 2.0 to 2.2 in shape;
 - the floorplan check (`make check-floorplan`) reads placed layouts only, so
   the keep-out of 1.1 rests on the frozen placement, the fill removal of the
   1.0 finish stage and the views' keep-out query.
