@@ -430,6 +430,78 @@ SRAMs rest on their typical view and are estimates.
      - 1
      - not routed
      - 771,859
+   * - r30_c1
+     - GDS, sign-off clocks only
+     - not read
+     - not read
+     - not read
+     - 1,179
+     - 0 (router)
+     - not read
+   * - r30_c2
+     - GDS, sign-off clocks only
+     - not read
+     - not read
+     - not read
+     - 798
+     - 0 (router)
+     - not read
+   * - r30_c3
+     - GDS, sign-off clocks only
+     - not read
+     - not read
+     - not read
+     - 460
+     - 0 (router)
+     - not read
+   * - r30_c4
+     - GDS, sign-off clocks only
+     - not read
+     - not read
+     - not read
+     - 531
+     - 0 (router)
+     - not read
+   * - r30_c5
+     - GDS, sign-off clocks only
+     - not read
+     - not read
+     - not read
+     - 61
+     - 0 (router)
+     - not read
+   * - r30_c6
+     - GDS, sign-off clocks only
+     - not read
+     - not read
+     - not read
+     - 107
+     - 0 (router)
+     - not read
+   * - r30_c7
+     - GDS, sign-off clocks only
+     - not read
+     - not read
+     - not read
+     - 719
+     - 0 (router)
+     - not read
+   * - r30_c8
+     - GDS, sign-off clocks only
+     - not read
+     - not read
+     - not read
+     - 61
+     - 0 (router)
+     - not read
+   * - r30_d1
+     - GDS, sign-off clocks only
+     - not read
+     - not read
+     - not read
+     - 407
+     - 0 (router)
+     - not read
 
 The records are Placed timing (first_place to place_margin), Channel mouths
 (place_margin to mouths_both), Placement density (store_builder_rtl to
@@ -448,7 +520,9 @@ of release 2.1 (r21_attempt_1 to r21_attempt_3) and Release 2.1 (release_2_1, co
 (eco_2_2, the development build of commit 4009e2b) and Release 2.2 (release_2_2, commit
 2eb915e, all four releases from one clean checkout in one invocation), and Release 3.0
 trial floorplans (r30_t1 to r30_t15, at 60% unless named; WNS, TNS and hold are
-placed, overflow that of the flow's global route after the tree). The ECO runs do not route globally from scratch; their
+placed, overflow that of the flow's global route after the tree), Clock tree of
+release 3.0 (r30_c1 to r30_c8 and r30_d1, routed trials of the tree whose sign-off ran the
+clocks check only). The ECO runs do not route globally from scratch; their
 overflow is that of the layout of 1.0 that they start from. In the runs that reached GDS without a
 sign-off, WNS and hold are the flow's own final report, and in the runs that
 stopped at global route they are the router's estimates there.
