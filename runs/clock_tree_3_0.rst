@@ -138,7 +138,7 @@ eight metal revision cells over 40 um, and they are now held as one row in the
 nearest stretch free of fixed cells after the global placement. That moved the
 placement around them and the tree with it, and the layout of 3.0 has
 L = 4.328 ns at ss and 1.606 ns at ff and a skew of 0.350 ns (sign-off of the
-development build, the same figures as the release run). Both miss "no worse
+development build; the release run release_3_0 gave the same figures). Both miss "no worse
 than 2.2" (3.772 ns and 0.277 ns), and L misses 1.1's aim of 3.343 ns; they
 stay open with these figures. The tree of the same layout with the libraries'
 slew aim is run d1: L = 4.704 ns and a skew of 0.492 ns, so the aim of

@@ -502,6 +502,14 @@ SRAMs rest on their typical view and are estimates.
      - 407
      - 0 (router)
      - not read
+   * - release_3_0
+     - releases 1.0, 1.1, 2.1, 2.2 and 3.0, GDS, whole sign-off under --release, one invocation
+     - 1.634 (1.0), 1.637 (1.1), 1.543 (2.1), 0.632 (2.2), 1.564 (3.0)
+     - 0
+     - 0.051 (1.0), 0.050 (1.1), 0.095 (2.1), 0.095 (2.2), 0.108 (3.0)
+     - 0 (1.0), 11 (2.1 and 2.2), 529 (3.0)
+     - 0, 0, 0, 0 and 0
+     - 695,765 (1.0), 696,495 (1.1), 773,835 (2.1 and 2.2), 769,693 (3.0)
 
 The records are Placed timing (first_place to place_margin), Channel mouths
 (place_margin to mouths_both), Placement density (store_builder_rtl to
@@ -522,7 +530,8 @@ of release 2.1 (r21_attempt_1 to r21_attempt_3) and Release 2.1 (release_2_1, co
 trial floorplans (r30_t1 to r30_t15, at 60% unless named; WNS, TNS and hold are
 placed, overflow that of the flow's global route after the tree), Clock tree of
 release 3.0 (r30_c1 to r30_c8 and r30_d1, routed trials of the tree whose sign-off ran the
-clocks check only). The ECO runs do not route globally from scratch; their
+clocks check only), and Release 3.0 (release_3_0, commit 1d546ce, all five releases
+from one clean checkout in one invocation). The ECO runs do not route globally from scratch; their
 overflow is that of the layout of 1.0 that they start from. In the runs that reached GDS without a
 sign-off, WNS and hold are the flow's own final report, and in the runs that
 stopped at global route they are the router's estimates there.

@@ -26,7 +26,11 @@ the decoder a smaller slot (doc/integration.rst, Release 3.0). VERSION reads
 0x0D1D0300. Its clock tree is later than that of 2.2 (L 4.328 against 3.772 ns
 at ss, skew 0.350 against 0.276 ns), which stays open
 (runs/clock_tree_3_0.rst). The trial floorplans that led to its outline are in
-runs/r30_trials.rst, and its release run in runs/release_3_0.rst.
+runs/r30_trials.rst. From a clean checkout of 1d546ce (the design files of
+e0d1c36 with later records and documents) with an empty build/ and 8
+threads, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for 1.0,
+1.1, 2.1, 2.2 and 3.0 with every own check passing, two sign-offs at a time,
+in 3 h 32 min (runs/release_3_0.rst).
 
 Release 2.2 is commit 2eb915e: release 2.1 with the claim of a dot's second
 candidate held to CONF_MIN, so that no dot leaves labelled below CONF_MIN, and
@@ -63,8 +67,9 @@ handoff/2.2 and handoff/3.0.
 
 ## Targets and results
 
-Figures of 3.0 come from the release run of commit e0d1c36
-(runs/release_3_0.rst), which gave the same figures for 1.0, 1.1, 2.1 and 2.2
+Figures of 3.0 come from the release run of commit 1d546ce
+(runs/release_3_0.rst), whose design files are those of the release commit
+e0d1c36 and which gave the same figures for 1.0, 1.1, 2.1 and 2.2
 as the release run of commit 2eb915e (runs/release_2_2.rst). Figures of 1.0,
 1.1, 2.1 and 2.2 come from that run, which gave the same figures for 1.0, 1.1
 and 2.1 as their earlier release runs: 2.1 that of commit 59d7cea
@@ -98,7 +103,7 @@ d5d2fc6 (runs/release.rst), unless another run is named. Figures that rest on th
 | ECO |  |  | 146 cells added, 32 removed, 0 resized or moved, 437 nets rerouted, against goals of 300, 250 and 1,500 |  | laid out for metal-only ECOs: 73 spare clusters within 250 um of every flip-flop, eight revision tie cells, layout digest | metal only: 0 cells added, removed, resized or moved, 72 nets rerouted (the 71 of the patch and the fill) against a ceiling of 72; 43 spare cells; masks of mcon to met3 changed, li1 and via3 to met5 equal to 2.1 | laid out for metal-only ECOs: 52 spare clusters, revision tie cells, component and metal digests | sign-off frozen, goals; make r21-checks, r21-digest, r22-checks, r22-masks, r22-layers; runs/eco_2_2.rst |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20; six mutants of the claim term, all killed | sign-off coverage, mutants |
 | Hand-off views | GDS, abstract, timing models, latency | 24 of 24 slack comparisons within 9 ps | the same 199 pins as 1.0; 24 of 24 within 9 ps; SPEF of each corner | the same 199 pins as 1.0; 24 of 24 within 6 ps; SPEF of each corner | the same 199 pins as 1.0; SPEF of each corner; read back | the same 199 pins as 1.0; SPEF of each corner; read back | 197 signal pins in the order of 1.0; SPEF of each corner; read back | make handoff, eco-handoff, x8-handoff, r21-handoff, r22-handoff |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 32 checks | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 32 checks, with [frozen] and the ECO goals | SIGNOFF PASS under --release, 30 checks | runs/release_1_1.rst, runs/release_2_0.rst, runs/release_2_1.rst, runs/release_2_2.rst, runs/release_3_0.rst |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 32 checks | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 32 checks, with [frozen] and the ECO goals | SIGNOFF PASS under --release, 31 checks | runs/release_1_1.rst, runs/release_2_0.rst, runs/release_2_1.rst, runs/release_2_2.rst, runs/release_3_0.rst |
 
 ## Closed and open
 
@@ -163,6 +168,9 @@ Open:
   of 3.0 has none (runs/r30_trials.rst);
 - the cases of 2.2 let the claim-term mutant that compares the shadow CONF_MIN
   survive; 3.0 adds the case that kills it, and 2.2 keeps its released cases;
+- `make signoff` takes 3 h 32 min on this machine: five sign-offs of about an
+  hour, two at a time, in three rounds, the last of which (3.0) runs alone for
+  27 minutes at 4 checks at a time (runs/release_3_0.rst);
 - the dot ports of 3.0 are squeezed to the height of the middle channel, so
   their spacing differs from that of 1.0 while their order and edges are kept;
 - two trials that differ by 14 um of strip width ended 721 and 4,192 tracks
