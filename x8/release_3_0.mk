@@ -25,7 +25,7 @@ R30_DIGEST = x8/release_3_0.digest
 R30_METAL = x8/release_3_0.metal
 
 .PHONY: r30-source do-r30-source r30-sources r30-signoff r30-checks r30-handoff r30-handoff-update r30-function \
-    r30-early r30-rate r30-pins r30-claims r30-claims-rtl r30-claim-mutants r30-claim-mutants-case r30-picture \
+    r30-early r30-rate r30-rate-rows r30-pins r30-claims r30-claims-rtl r30-claim-mutants r30-claim-mutants-case r30-picture \
     r30-digest r30-digest-case r30-digest-update r30-metal r30-metal-case r30-metal-update r30-pins-case \
     r30-power-sources
 
@@ -69,6 +69,12 @@ r30-early: r30-place
 # the sustained workload on the RTL of 3.0, at most 2.0 cycles a dot
 r30-rate: r30-source
 	$(CHECK_ENV) scripts/check_rate.sh $(R30_SOURCE) $(R30_CHECKS)/rate
+
+# the scoring rate of 3.0 and of 1.1 on frames drawn under rules on their row counts, a
+# measurement that fails only where a frame cannot be run
+r30-rate-rows: r30-source eco-source
+	$(CHECK_ENV) python3 scripts/rate_rows.py --eight $(R30_SOURCE) --four $(ECO_SOURCE) \
+	    --out $(R30_CHECKS)/rate_rows --jobs $(NUM_CORES)
 
 # the claim rule of 2.2 on the RTL and on the routed netlist of 3.0
 r30-claims-rtl: r30-source

@@ -1,0 +1,343 @@
+#!/usr/bin/env python3
+"""Scoring rate on frames drawn under rules on their row counts, timed at scoring and at dot_out.
+
+Each frame runs once on the RTL of a copy of the tree, under the probe tb/rate_probe.sv, with
+dot_in valid in every cycle and dot_out_ready high. The report gives each set's slowest frame
+and the cycles lost at scoring. A frame that cannot be run, or whose bench run fails, fails the
+script; a slow rate does not.
+"""
+import argparse
+import importlib.util
+import os
+import random
+import subprocess
+import sys
+from concurrent.futures import ProcessPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+ROWS = 32
+FIRST_ROW = 4
+END_ROW = 28
+IDENTITIES = 1023
+FULL = 28
+PAIR_LIGHT = 28
+
+
+MODELS = {}
+
+
+def load_model(source):
+    if source in MODELS:
+        return MODELS[source]
+    path = Path(source) / "model" / "make_cases.py"
+
+    # each copy of the tree has its own model of the decoder, so an earlier copy's must not be reused
+    sys.modules.pop("dot_id_model", None)
+    sys.path.insert(0, str(path.parent))
+    spec = importlib.util.spec_from_file_location("make_cases_" + str(abs(hash(source))), path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    sys.path.pop(0)
+    MODELS[source] = module
+    return module
+
+
+# x positions of one row, spread over the width whatever the count
+def spread_row(model, rng, count):
+    pitch = min(120, 3600 // max(count, 1))
+    x = rng.randint(16, 48)
+    positions = []
+    for _ in range(count):
+        positions.append(x * model.PIXEL + rng.randint(0, model.PIXEL - 1))
+        x += rng.randint(pitch * 3 // 4, pitch)
+    return positions
+
+
+def frame_text(model, counts, seed, wide):
+    script = model.Script("workload")
+    rng = random.Random(seed)
+    rows = range(len(counts))
+    positions = {row: spread_row(model, rng, count) for row, count in enumerate(counts)}
+    projector = model.Projector(11, rows, positions)
+    script.load_rows(projector.load())
+    if wide:
+        thresholds = [(model.ADDR_DISP_MIN, 0), (model.ADDR_DISP_MAX, 3000)]
+    else:
+        thresholds = model.SCENE.registers()
+    script.commit(thresholds)
+    script.write(model.ADDR_CONTROL, 1)
+    script.traffic(100, 100)
+    samples = model.scan_order(model.camera_view(projector, rows, rng, model.smooth_disparity(70, 25, 700)))
+    if len(samples) != sum(counts):
+        raise ValueError("frame of %d dots holds %d" % (sum(counts), len(samples)))
+    script.frame(samples, measure=lambda beats: model.row_periods(beats, FIRST_ROW, END_ROW), timed=True)
+    script.sync()
+    script.end()
+    return script.text()
+
+
+# rules on row counts
+
+def relaxation_pattern(counts):
+    return [
+        row for row in range(len(counts) - 2)
+        if counts[row] >= FULL and counts[row + 1] + counts[row + 2] < PAIR_LIGHT
+    ]
+
+
+def load_pattern(counts):
+    return [
+        row for row in range(3, len(counts))
+        if counts[row] >= FULL and counts[row - 3] + counts[row - 2] < PAIR_LIGHT
+    ]
+
+
+def draw(rng, least, weighted, exclude):
+    while True:
+        if weighted:
+            choices = [least, least, least, least + 1, 32, 32, None]
+            counts = [rng.choice(choices) for _ in range(ROWS)]
+            counts = [rng.randint(least, 32) if count is None else count for count in counts]
+        else:
+            counts = [rng.randint(least, 32) for _ in range(ROWS)]
+        if sum(counts) > IDENTITIES:
+            continue
+        if exclude and (relaxation_pattern(counts) or load_pattern(counts)):
+            continue
+        return counts
+
+
+def sets():
+    drawn = {
+        "24-32 uniform": (24, False, 200),
+        "24-32 weighted": (24, True, 400),
+        "23-32 weighted": (23, True, 400),
+        "22-32 weighted": (22, True, 400),
+        "22-32 uniform": (22, False, 200),
+        "20-32 uniform": (20, False, 200),
+        "16-32 uniform": (16, False, 200),
+        "8-32 uniform": (8, False, 200),
+    }
+    for name, (least, weighted, count) in drawn.items():
+        rng = random.Random("%s %d %s" % (name, least, weighted))
+        frames = [(draw(rng, least, weighted, least < 16), index + 1, None) for index in range(count)]
+        yield name, 8, frames, False
+        if name == "8-32 uniform":
+            yield "8-32 uniform, four lanes", 4, frames, False
+
+    # a full row at 10 and a pair at 11 and 12, or a pair at 10 and 11 and a full row at 13
+    for case in ("relaxation", "load"):
+        frames = []
+        for base in (24, 32):
+            for full in (28, 32):
+                for total in range(0, 34, 2):
+                    for first in (total // 2, min(total, 24)):
+                        counts = [base] * ROWS
+                        pair = (11, 12) if case == "relaxation" else (10, 11)
+                        counts[pair[0] - 1 if case == "relaxation" else 13] = full
+                        counts[pair[0]] = first
+                        counts[pair[1]] = total - first
+                        if sum(counts) > IDENTITIES:
+                            counts[ROWS - 1] = 0
+                        frames.append((counts, 1, total))
+        yield "case " + case, 8, frames, False
+
+    # 32-dot rows with rows 7 and 8 empty, and row 10 empty or full; the control has row 10 empty
+    for lanes in (8, 4):
+        for name, empty in (("rows 7, 8, 10 empty", {7, 8, 10}), ("rows 7, 8 empty", {7, 8, 31}),
+                            ("row 10 empty", {10, 31})):
+            counts = [0 if row in empty else 32 for row in range(ROWS)]
+            frames = [(counts, seed, None) for seed in range(1, 7)]
+            yield "%s, %d lanes" % (name, lanes), lanes, frames, True
+
+
+def parse(log):
+    accepts = []
+    held = set()
+    credits = []
+    writebacks = {}
+    waits = {}
+    outs = {}
+    loads = {}
+    takes = {}
+    verdict = None
+    figure = None
+    for line in log.splitlines():
+        fields = line.split()
+        if line.startswith("BENCH "):
+            verdict = line.strip()
+        if line.startswith("FIGURE score_cycles_per_dot "):
+            figure = float(fields[2])
+        if not line.startswith("PROBE "):
+            continue
+        cycle = int(fields[1])
+        kind = fields[2]
+        if kind == "accept":
+            accepts.append((cycle, int(fields[3]), int(fields[4])))
+        elif kind == "credit_wait":
+            held.add(cycle)
+        elif kind == "credit":
+            credits.append(cycle)
+        elif kind == "writeback":
+            writebacks.setdefault(int(fields[3]), []).append(cycle)
+        elif kind == "writeback_wait":
+            waits[int(fields[3])] = waits.get(int(fields[3]), 0) + 1
+        elif kind == "out":
+            outs.setdefault(int(fields[3]), cycle)
+        elif kind == "load":
+            loads.setdefault(int(fields[3]), cycle)
+        elif kind == "take":
+            takes.setdefault(int(fields[3]), cycle)
+        else:
+            raise ValueError("unparsed probe line: " + line)
+    return accepts, held, credits, writebacks, waits, outs, loads, takes, verdict, figure
+
+
+def measure(job):
+    name, index, source, lanes, counts, seed, total, wide, folder = job
+    folder.mkdir(parents=True, exist_ok=True)
+    model = load_model(source)
+    (folder / "workload.mem").write_text(frame_text(model, counts, seed, wide))
+    files = subprocess.run(["tclsh", str(ROOT / "scripts/rtl_files.tcl")], cwd=source, check=True,
+                           capture_output=True, text=True).stdout.split()
+    log = folder / "sim.log"
+    environment = dict(os.environ, SIM_THREADS="1")
+    command = [os.environ["NETLIST_SIM"], str(log), os.environ["CELL_MODELS"], "rate_probe"]
+    command += [str(Path(source) / file) for file in files]
+    command += [os.environ["SRAM_MODEL"], "tb/models/sky130_fd_sc_hd__sdlclkp_1.v",
+                str(Path(source) / "tb/dot_id_decoder_tb.sv"), "tb/rate_probe.sv",
+                "+test=workload", "+cases=%s/" % folder, "+period_ns=12.5"]
+    run = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    accepts, held, credits, writebacks, waits, outs, loads, takes, verdict, figure = parse(log.read_text())
+    if run.returncode != 0 or verdict != "BENCH PASS" or figure is None:
+        raise RuntimeError("%s frame %d: exit %d, %s" % (name, index, run.returncode, verdict or "no verdict"))
+
+    dot_cycles = 16 // lanes
+    first = {}
+    for cycle, row, dot in accepts:
+        first.setdefault(row, cycle)
+    dots = sum(1 for cycle, row, dot in accepts if dot and FIRST_ROW <= row < END_ROW)
+    score_rate = (first[END_ROW] - first[FIRST_ROW]) / dots
+
+    # cycles beyond the dot rate before each accepted beat, and those of them held for a credit
+    lost = {}
+    credit_wait = {}
+    for (before, _, _), (cycle, row, _) in zip(accepts, accepts[1:]):
+        gap = cycle - before - dot_cycles
+        if gap > 0 and FIRST_ROW <= row <= END_ROW:
+            lost[row] = lost.get(row, 0) + gap
+            credit_wait[row] = credit_wait.get(row, 0) + sum(1 for at in range(before + 1, cycle) if at in held)
+    result = {
+        "counts": counts, "seed": seed, "total": total, "score_rate": score_rate, "out_rate": figure,
+        "score_cost": first[END_ROW] - first[FIRST_ROW] - dot_cycles * dots,
+        "out_cost": outs[END_ROW] - outs[FIRST_ROW] - dot_cycles * dots,
+        "out_minus_score": (outs[END_ROW] - outs[FIRST_ROW]) - (first[END_ROW] - first[FIRST_ROW]),
+        "lost": lost, "credit_wait": credit_wait,
+    }
+
+    # the hold after row 6, in cycles from the acceptance of row 6's last dot
+    if wide:
+        start = max(cycle for cycle, row, dot in accepts if row == 6)
+        row_9 = [cycle for cycle, row, dot in accepts if row == 9]
+        presented = min(at for at in held | {row_9[0]} if at > start)
+        result["hold"] = {
+            "row 9 presented": presented - start,
+            "row 9 accepted": row_9[0] - start,
+            "first credit": min(at for at in credits if at > start) - start,
+            "row 6 write-backs": (writebacks[6][0] - start, writebacks[6][-1] - start),
+            "row 6 write-back waits": waits.get(6, 0),
+            "row 10 load": loads[10] - start,
+            "row 6 first beat out": outs[6] - start,
+            "row 14 first dot taken": takes[14] - start,
+            "row 15 first dot taken": takes[15] - start,
+            "row 12 load": loads[12] - start,
+        }
+    return result
+
+
+def summary(name, lanes, results):
+    dot_cycles = 16 // lanes
+    scores = [result["score_rate"] for result in results]
+    outs = [result["out_rate"] for result in results]
+    lost = max((max(result["lost"].values(), default=0) for result in results), default=0)
+    credit = max((max(result["credit_wait"].values(), default=0) for result in results), default=0)
+    slower = sum(1 for rate in scores if rate > dot_cycles)
+    line = ("%-30s %4d frames  scoring %.3f to %.3f (%d above %d)  dot_out %.3f to %.3f  "
+            "most lost before one row %d, most held for a credit %d" % (
+                name, len(results), min(scores), max(scores), slower, dot_cycles, min(outs), max(outs),
+                lost, credit))
+
+    # the window at dot_out against the one at scoring, fitted to the count difference of its end rows
+    spread = [result["counts"][END_ROW] - result["counts"][FIRST_ROW] for result in results]
+    difference = [result["out_minus_score"] for result in results]
+    mean_spread = sum(spread) / len(spread)
+    mean_difference = sum(difference) / len(difference)
+    variance = sum((value - mean_spread) ** 2 for value in spread)
+    if variance:
+        slope = sum((a - mean_spread) * (b - mean_difference) for a, b in zip(spread, difference)) / variance
+        residual = [b - mean_difference - slope * (a - mean_spread) for a, b in zip(spread, difference)]
+        line += ("\n  dot_out window less scoring window: %d to %d cycles, %.2f cycles for each dot that row %d "
+                 "holds above row %d, %d to %d cycles left over" % (
+                     min(difference), max(difference), slope, END_ROW, FIRST_ROW, min(residual), max(residual)))
+    return line
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--eight", required=True, help="copy of the tree with eight lanes")
+    parser.add_argument("--four", required=True, help="copy of the tree with four lanes")
+    parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--jobs", type=int, default=8)
+    arguments = parser.parse_args()
+    for variable in ("NETLIST_SIM", "CELL_MODELS", "SRAM_MODEL"):
+        if variable not in os.environ:
+            print("FAIL: %s is not set" % variable)
+            return 1
+
+    jobs = []
+    groups = []
+    for name, lanes, frames, wide in sets():
+        source = arguments.eight if lanes == 8 else arguments.four
+        slug = name.replace(" ", "_").replace(",", "")
+        group = []
+        for index, (counts, seed, total) in enumerate(frames):
+            group.append(len(jobs))
+            jobs.append((name, index, source, lanes, counts, seed, total, wide, arguments.out / slug / str(index)))
+        groups.append((name, lanes, group, wide))
+
+    with ProcessPoolExecutor(arguments.jobs) as pool:
+        try:
+            results = list(pool.map(measure, jobs))
+        except Exception as error:
+            print("FAIL: %s" % error)
+            return 1
+
+    report = []
+    for name, lanes, group, wide in groups:
+        chosen = [results[index] for index in group]
+        report.append(summary(name, lanes, chosen))
+        if name.startswith("case "):
+            for total in range(0, 34, 2):
+                matching = [result for result in chosen if result["total"] == total]
+                if matching:
+                    report.append("  pair of %2d dots: lost at scoring %3d to %3d cycles, held for a credit up to %d" % (
+                        total, min(result["score_cost"] for result in matching),
+                        max(result["score_cost"] for result in matching),
+                        max(max(result["credit_wait"].values(), default=0) for result in matching)))
+        if wide:
+            for result in chosen:
+                hold = result.get("hold")
+                report.append("  seed %d: lost at scoring %d, at dot_out %d, %s, lost before rows %s" % (
+                    result["seed"], result["score_cost"], result["out_cost"],
+                    ", ".join("%s %s" % item for item in hold.items()),
+                    " ".join("%d: %d" % item for item in sorted(result["lost"].items()))))
+    text = "\n".join(report) + "\n"
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    (arguments.out / "report.txt").write_text(text)
+    print(text, end="")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
