@@ -36,7 +36,8 @@ Ports
      - in
      - 1
      -
-     - register port reset, active low, asynchronous assertion
+     - register port reset, active low, asynchronous assertion, held for at
+       least one reg_clk cycle
    * - dot_in_valid
      - in
      - 1
@@ -155,7 +156,7 @@ registers, never on the timing of either stream.
    * - 17:13
      - row (0 to 31)
    * - 23:18
-     - column (0 to 63)
+     - column of the cell that the dot took (0 to 63)
    * - 33:24
      - label: projector ID, 0 when unlabelled
    * - 37:34
@@ -176,7 +177,10 @@ cfg_we, cfg_addr and cfg_wdata, and holds all four until cfg_ack rises. For a
 read, cfg_rdata is valid from the edge at which cfg_ack rises until cfg_req
 falls. The host then drops cfg_req, and the decoder drops cfg_ack once its
 core side has returned to idle. The host raises the next request only after it
-has seen cfg_ack low. An access takes about ten reg_clk cycles.
+has seen cfg_ack low. Outside resets, cfg_ack rises at most 10 reg_clk cycles
+after cfg_req rises, and falls at most 7 after cfg_req falls. The first
+request after a reg reset is acknowledged within 16. reg_clk may stop while
+cfg_req and cfg_ack are low.
 
 Addresses are word addresses. An address outside the map reads 0 and ignores a
 write.
@@ -206,8 +210,9 @@ write.
      - R, W1C
      - 0x4
      - [0] table_write_live: a table write happened while CONTROL.enable was
-       1 (write 1 to clear). [1] commit pending (read only). [2] idle: no dot
-       of any frame is inside the decoder (read only).
+       1 (write 1 to clear). [1] commit pending (read only). [2] idle: every
+       frame whose first dot was taken at dot_in has sent its last beat
+       (read only).
    * - 0x004
      - COEF_A
      - RW
@@ -352,7 +357,7 @@ are the same in all six.
      - as 1.1
      - as 1.1
      - as 1.1
-   * - SCORE_LATENCY, with no table write during scoring
+   * - SCORE_LATENCY
      - 9 cycles (four lanes)
      - as 1.0
      - 8 cycles (eight lanes)
@@ -379,7 +384,8 @@ Requests that meet
    * - Table write while dots are scored
      - Carried out. The next dot's issue waits one cycle. STATUS.table_write_live
        is set if CONTROL.enable is 1. A dot scored in the same frame may see
-       the old or the new entry; the order is free.
+       the old or the new entry; the order is free. A rewrite of slot 7 or 15
+       changes the window fence one dot after the entry.
    * - Table read while dots are scored
      - Carried out, as the write, without the flag.
    * - Shadow write while a commit is pending
@@ -427,11 +433,11 @@ out of reset. During a reg reset cfg_ack is low.
    * - Register access in flight when a core reset begins
      - An access that the core has not yet done when its reset takes effect
        is carried out after the core reset ends, against the reset registers,
-       and then acknowledged; a request that the host still holds is done
-       again even if the core had done it. An access that the core had done
-       and acknowledged is acknowledged to the host, up to three reg_clk
-       cycles after core_rst_n fell, and a write is then cleared by the reset
-       with every other register. A host that resets the core therefore
+       and then acknowledged. An access that the core had done is
+       acknowledged to the host up to three reg_clk cycles after core_rst_n
+       fell. Its write is either cleared by the reset or done again after it,
+       and so is the write of a request that the host holds, or drops, during
+       the reset after its acknowledge. A host that resets the core therefore
        rewrites its registers afterwards.
    * - reg_rst_n low
      - cfg_ack falls and the reg side is cleared. The decoder runs on and dots

@@ -437,8 +437,7 @@ Table access from the register port
 
 A register access to the table (words 0x800 to 0xFFF) uses port 0 of one
 macro for one cycle, in a cycle in which no batch is issued. It holds the
-issue of the next dot by one cycle, which is the only contention that scoring
-sees. A read returns the macro's data two edges later. A write while
+acceptance of the next dot by one cycle, so no dot's latency changes. A read returns the macro's data two edges later. A write while
 CONTROL.enable is 1 is carried out and sets STATUS.table_write_live, because a
 dot scored around it may see either the old or the new entry.
 
@@ -544,7 +543,7 @@ its row in column order, held at 31 from the 32nd on.
    * - 17:13
      - row
    * - 23:18
-     - column
+     - column of the cell that the dot took
    * - 33:24
      - label
    * - 37:34
