@@ -225,7 +225,7 @@ Findings of the specification work
        per dot, so 16.25 against the bound of 16.
      - medium
      - The rectifier uses four multipliers and takes a dot every cycle, so the
-       band fills during a frame and scoring alone sets the rate. The builder
+       band fills during a frame and the front end never sets the rate. The builder
        has four row buffers, so it loads row r + 2 while it emits row r.
      - ``test=workload`` (FIGURE score_cycles_per_dot)
    * - D2

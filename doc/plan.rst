@@ -115,8 +115,14 @@ candidates are registered at edge 9. Release 2.0 is the grade with eight lanes
 
 The front end (ingress, rectifier, binner) runs at one dot per cycle, faster
 than scoring, so the band fills during a frame and the store holds the input.
-Scoring then sets the rate, and relaxation and egress stall it only through
-the band filling up.
+Scoring then sets the rate, except while relaxation has no free slot in its
+window of three rows and while the builder has not loaded the row after the
+one it emits. A row is loaded only once it is closed, and the builder of 1.x
+loads row r + 2 while it emits row r, so an empty or nearly empty row r
+exposes the load. With four lanes, the random frames of 8 to 32 dots a row in
+`Release 2.0`_ read at most 4.008 cycles a dot at scoring, and an empty row
+among 32-dot rows costs 36 cycles, all of them waits on the builder (run
+rate_rows_3_0).
 
 Rectifier
 ---------
@@ -232,14 +238,15 @@ Access schedule
 
 Each dot causes four store accesses: the ingest write, one read when the
 builder loads its row, the write-back of label and confidence, and one read
-when egress reads its row. Port 0 of each macro takes writes, and reads in a
-cycle with no write; port 1 only reads. The four kinds of access always go to
-rows in different states (open, closed, relaxed or being relaxed, retired),
-so two accesses in one cycle never meet on one address, and a read and a write
-of one address never fall in one cycle. The order in which the store grants
+when egress reads its row. Port 0 of each macro takes writes, the ingest
+write first, and reads in a cycle with no write; port 1 only reads. The
+write-backs of a row therefore wait while ingest writes to the same macro.
+The four kinds of access always go to rows in different states (open, closed,
+relaxed or being relaxed, retired), so two accesses in one cycle never meet on
+one address, and a read and a write of one address never fall in one cycle. The order in which the store grants
 the ports is free and changes no output.
 
-.. list-table:: Worst cases per macro and port (at most one dot every 2 cycles)
+.. list-table:: Worst cases per macro and port
    :header-rows: 1
 
    * - Case
@@ -257,7 +264,10 @@ the ports is free and changes no output.
        full band
    * - Write-back and ingest on one macro in one cycle
      - two writes
-     - one waits a cycle; both rates are at most one dot every 2 cycles
+     - the write-back waits a cycle. Both average one dot every 2 cycles,
+       but ingest takes a dot every cycle while the band has room, so the 32
+       write-backs of a row waited up to 21 cycles in run rate_rows_3_0
+       (`Release 2.0`_)
 
 Rows are released to egress (relaxed) when relaxation reports that the last
 write-back of the row is done, and retire when egress has read every cell.
@@ -761,26 +771,123 @@ For the access schedule, a row of n occupied cells is read on port 1 in n + 5
 cycles from its grant, and in up to 2n + 5 cycles while egress reads the same
 macro and port 0 carries writes. Back to back, a row takes n + 6 cycles and
 an empty row 2. The load of row q + 3 runs while rows q and q + 1 are
-emitted, so it is hidden when n(q + 3) + 6 is at most
-2 (max(1, n(q)) + max(1, n(q + 1))). A full row is then hidden behind 19 dots
-in the two rows before it, where the builder of 1.x needed 20 dots in the one
-row two before it. A row is granted only when it is closed and inside the
-band, so no write meets its addresses.
+emitted, so once row q + 3 is closed its load is hidden when n(q + 3) + 6 is
+at most 2 (max(1, n(q)) + max(1, n(q + 1))). A row of 32 dots then needs 19
+dots in the two rows before it, where the builder of 1.x needed 20 dots in
+the one row two before it. A row is granted only when it is closed and inside
+the band, so no write meets its addresses.
 
-The rate of one dot every 2 cycles holds while the band, relaxation and the
-builder keep up, and three cases are known in which they do not:
+In the rest of this section a full row holds 28 to 32 dots and a light row
+fewer than 24. Scoring keeps one dot every 2 cycles, from the first dot of row
+4 to the first dot of row 28, on every frame whose rows all hold 24 to 32
+dots, with dot_in valid in every cycle and dot_out_ready high. In run
+rate_rows_3_0 (``make r30-rate-rows``, on the RTL of 3.0) 600 such frames,
+drawn at random, read exactly 2.000 cycles a dot there. Light rows hold
+scoring in three ways, which often meet:
 
-* A full row followed by two light rows holds scoring while relaxation, whose
-  window holds three rows, finishes the full row (about 37 cycles for two
-  empty rows).
-* Rows close late when the band of eight rows is full, and the builder can
-  only load a row once it is closed.
-* Two rows with fewer than 19 dots together, two rows before a full one,
-  stall the builder itself.
+* Relaxation returns a row's slot in its window of three rows, empty rows
+  included, when pass 2 of the row ends. The write-backs of a row wait while
+  ingest writes to the same store macro (`Access schedule`_), so the slot of
+  a 32-dot row returned 47 to 67 cycles after its last dot was scored. A full
+  row followed by two light rows holds the first dot of the next row until
+  then.
+* Two light rows two rows before a full row leave the full row's load exposed,
+  by the formula above.
+* A row closes only when the first dot of the row three after it is taken at
+  the store input, and with the band full that dot waits until older rows have
+  left at dot_out. Light rows between full ones let scoring reach a row before
+  it is closed and loaded, so the builder waits although neither pattern above
+  is present.
+
+The table gives the cycles lost at scoring by the dots that two light rows
+hold together, with full rows of 28 and 32 dots among rows of 24 and 32 (run
+rate_rows_3_0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dots in the two light rows
+     - Full row just before them
+     - Full row two rows after them
+   * - 0
+     - 54 to 66
+     - 52 to 62
+   * - 8
+     - 36 to 45
+     - 28 to 43
+   * - 16
+     - 21 to 34
+     - 16 to 28
+   * - 24
+     - 5 to 18
+     - 2 to 12
+   * - 32
+     - 0 to 4
+     - 0 to 4
+
+On frames drawn at random, in which no two rows with fewer than 28 dots
+together stand just after a full row or two rows before one, scoring reads as
+follows (run rate_rows_3_0). In the frames of 16 dots a row or more no dot was
+held for a row credit, so every cycle lost there was a wait on the builder, up
+to 12 before one row with rows of 22 to 32 dots and up to 34 with rows of 16
+to 32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dots per row
+     - Frames
+     - Cycles a dot at scoring
+   * - 24 to 32
+     - 600
+     - 2.000
+   * - 22 to 32
+     - 600
+     - 2.000 to 2.019
+   * - 20 to 32
+     - 200
+     - 2.000 to 2.020
+   * - 16 to 32
+     - 200
+     - 2.000 to 2.083
+   * - 8 to 32
+     - 200
+     - 2.000 to 2.237
+   * - 8 to 32, four lanes (release 1.1)
+     - 200
+     - 4.000 to 4.008
+
+At dot_out the same window reads 1.932 to 2.037 cycles a dot on the 600
+frames of 24 to 32 dots. A row's first beat leaves about 3 cycles
+later, after its first dot is scored, for each dot that the row holds, so the
+counts of rows 4 and 28 move the ends of the window.
+
+A full row followed by two empty rows shows the first way and the third. In
+frames of 32-dot rows with rows 7, 8 and 10 empty, counted from the acceptance
+of row 6's last dot at scoring (six placements of the dots, run
+rate_rows_3_0):
+
+* Rows 7 and 8 pass as empty beats at cycles 2 and 4.
+* The first dot of row 9 is presented at cycle 12 to 22 and waits 34 to 50
+  cycles for a row credit. It is accepted at cycle 48 to 68, one cycle after
+  row 6's slot returns.
+* Row 6's 32 write-backs run from cycle 16 to cycle 50 to 69, and wait 2 to
+  21 of those cycles on ingest writes to the same macro.
+* The hold delays row 6 at dot_out (first beat at cycle 60 to 79), and the
+  dots of row 14 wait for its slot, so the first dot of row 15 is taken only
+  at cycle 121 to 140. Row 12 closes then, its load starts a cycle later, and
+  the builder waits 48 to 54 cycles before row 11.
+
+Together this costs 100 to 118 cycles beyond the rate at scoring and 86 to 105
+at dot_out. With row 10 full instead, the builder's load of row 10 holds row
+9 until cycle 50 to 60 and the row credit adds 0 to 12 cycles, 50 to 62 cycles
+at scoring and 36 to 49 at dot_out. A single empty row (row 10) costs 2 cycles
+at scoring. With four lanes the same frames cost 80, 76 and 36 cycles, nearly
+all of them waits on the builder.
 
 The sustained workload of 2.0 (test=workload) has rows of mixed density with
-full rows after sparse ones, and no sequence of the first kind (Dot-ID decoder
-verification, Release 2.0).
+full rows after sparse ones, and no sequence in which relaxation holds
+scoring (Dot-ID decoder verification, Release 2.0).
 
 
 Release 2.1
