@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Scoring rate on frames drawn under rules on their row counts, timed at scoring and at dot_out.
+"""Scoring rate on frames of given row counts and dot placements, timed at scoring and at dot_out.
 
 Each frame runs once on the RTL of a copy of the tree, under the probe tb/rate_probe.sv, with
-dot_in valid in every cycle and dot_out_ready high. The report gives each set's slowest frame
+dot_in valid in every cycle and dot_out_ready high. The dots of a row are spread (x steps of up
+to 120 pixels, smooth disparity), at a pitch (x steps of 114.7 to 117.2 pixels, one disparity a
+row) or all in store macro 0. The report gives each set's slowest frame
 and the cycles lost at scoring. A frame that cannot be run, or whose bench run fails, fails the
 script; a slow rate does not.
 """
@@ -22,6 +24,7 @@ END_ROW = 28
 IDENTITIES = 1023
 FULL = 28
 PAIR_LIGHT = 28
+COLUMN_PIXELS = 64
 
 
 MODELS = {}
@@ -54,11 +57,37 @@ def spread_row(model, rng, count):
     return positions
 
 
-def frame_text(model, counts, seed, wide):
+# projector x from below 1,000 in steps of 1,835 to 1,875 (12.4), one disparity a row
+def pitch_row(rng, count):
+    x = rng.randint(0, 999)
+    positions = []
+    for _ in range(count):
+        positions.append(x)
+        x += rng.randint(1835, 1875)
+    return positions
+
+
+# every dot of the row in store macro 0: the column parity is row[1], one dot in every
+# second column, at the column's centre
+def one_macro_row(model, row, count):
+    parity = (row >> 1) & 1
+    return [((parity + 2 * index) * COLUMN_PIXELS + COLUMN_PIXELS // 2) * model.PIXEL for index in range(count)]
+
+
+def frame_text(model, counts, seed, wide, placement):
     script = model.Script("workload")
     rng = random.Random(seed)
     rows = range(len(counts))
-    positions = {row: spread_row(model, rng, count) for row, count in enumerate(counts)}
+    if placement == "spread":
+        positions = {row: spread_row(model, rng, count) for row, count in enumerate(counts)}
+        disparity = model.smooth_disparity(70, 25, 700)
+    elif placement == "pitch":
+        positions = {row: pitch_row(rng, count) for row, count in enumerate(counts)}
+        shifts = [rng.randint(800, 2000) / model.PIXEL for _ in rows]
+        disparity = lambda row, x: shifts[row]
+    else:
+        positions = {row: one_macro_row(model, row, count) for row, count in enumerate(counts)}
+        disparity = lambda row, x: 0
     projector = model.Projector(11, rows, positions)
     script.load_rows(projector.load())
     if wide:
@@ -68,7 +97,7 @@ def frame_text(model, counts, seed, wide):
     script.commit(thresholds)
     script.write(model.ADDR_CONTROL, 1)
     script.traffic(100, 100)
-    samples = model.scan_order(model.camera_view(projector, rows, rng, model.smooth_disparity(70, 25, 700)))
+    samples = model.scan_order(model.camera_view(projector, rows, rng, disparity))
     if len(samples) != sum(counts):
         raise ValueError("frame of %d dots holds %d" % (sum(counts), len(samples)))
     script.frame(samples, measure=lambda beats: model.row_periods(beats, FIRST_ROW, END_ROW), timed=True)
@@ -122,34 +151,46 @@ def sets():
     for name, (least, weighted, count) in drawn.items():
         rng = random.Random("%s %d %s" % (name, least, weighted))
         frames = [(draw(rng, least, weighted, least < 16), index + 1, None) for index in range(count)]
-        yield name, 8, frames, False
+        yield name, 8, frames, False, "spread"
         if name == "8-32 uniform":
-            yield "8-32 uniform, four lanes", 4, frames, False
+            yield "8-32 uniform, four lanes", 4, frames, False, "spread"
+
+    # the same row counts with every dot in one store macro
+    rng = random.Random("24-32 uniform, one macro")
+    frames = [(draw(rng, 24, False, False), 1, None) for _ in range(24)]
+    yield "24-32 uniform, one macro", 8, frames, False, "one macro"
+    full = [32] * (ROWS - 1) + [0]
+    yield "32 dots, one macro", 8, [(full, 1, None)], False, "one macro"
 
     # a full row at 10 and a pair at 11 and 12, or a pair at 10 and 11 and a full row at 13
-    for case in ("relaxation", "load"):
-        frames = []
-        for base in (24, 32):
-            for full in (28, 32):
-                for total in range(0, 34, 2):
-                    for first in (total // 2, min(total, 24)):
-                        counts = [base] * ROWS
-                        pair = (11, 12) if case == "relaxation" else (10, 11)
-                        counts[pair[0] - 1 if case == "relaxation" else 13] = full
-                        counts[pair[0]] = first
-                        counts[pair[1]] = total - first
-                        if sum(counts) > IDENTITIES:
-                            counts[ROWS - 1] = 0
-                        frames.append((counts, 1, total))
-        yield "case " + case, 8, frames, False
+    for placement in ("spread", "one macro"):
+        for case in ("relaxation", "load"):
+            frames = []
+            for base in (24, 32):
+                for full in (28, 32):
+                    for total in range(0, 34, 2):
+                        for first in (total // 2, min(total, 24)):
+                            counts = [base] * ROWS
+                            pair = (11, 12) if case == "relaxation" else (10, 11)
+                            counts[pair[0] - 1 if case == "relaxation" else 13] = full
+                            counts[pair[0]] = first
+                            counts[pair[1]] = total - first
+                            if sum(counts) > IDENTITIES:
+                                counts[ROWS - 1] = 0
+                            frames.append((counts, 1, total))
+            suffix = "" if placement == "spread" else ", one macro"
+            yield "case " + case + suffix, 8, frames, False, placement
 
     # 32-dot rows with rows 7 and 8 empty, and row 10 empty or full; the control has row 10 empty
+    placements = {8: (("spread", 6), ("pitch", 32), ("one macro", 1)), 4: (("spread", 6), ("pitch", 8), ("one macro", 1))}
     for lanes in (8, 4):
-        for name, empty in (("rows 7, 8, 10 empty", {7, 8, 10}), ("rows 7, 8 empty", {7, 8, 31}),
-                            ("row 10 empty", {10, 31})):
-            counts = [0 if row in empty else 32 for row in range(ROWS)]
-            frames = [(counts, seed, None) for seed in range(1, 7)]
-            yield "%s, %d lanes" % (name, lanes), lanes, frames, True
+        for placement, count in placements[lanes]:
+            for name, empty in (("rows 7, 8, 10 empty", {7, 8, 10}), ("rows 7, 8 empty", {7, 8, 31}),
+                                ("row 10 empty", {10, 31})):
+                counts = [0 if row in empty else 32 for row in range(ROWS)]
+                frames = [(counts, seed, None) for seed in range(1, count + 1)]
+                suffix = "" if placement == "spread" else ", " + placement
+                yield "%s, %d lanes%s" % (name, lanes, suffix), lanes, frames, True, placement
 
 
 def parse(log):
@@ -195,10 +236,10 @@ def parse(log):
 
 
 def measure(job):
-    name, index, source, lanes, counts, seed, total, wide, folder = job
+    name, index, source, lanes, counts, seed, total, wide, placement, folder = job
     folder.mkdir(parents=True, exist_ok=True)
     model = load_model(source)
-    (folder / "workload.mem").write_text(frame_text(model, counts, seed, wide))
+    (folder / "workload.mem").write_text(frame_text(model, counts, seed, wide, placement))
     files = subprocess.run(["tclsh", str(ROOT / "scripts/rtl_files.tcl")], cwd=source, check=True,
                            capture_output=True, text=True).stdout.split()
     log = folder / "sim.log"
@@ -263,10 +304,14 @@ def summary(name, lanes, results):
     lost = max((max(result["lost"].values(), default=0) for result in results), default=0)
     credit = max((max(result["credit_wait"].values(), default=0) for result in results), default=0)
     slower = sum(1 for rate in scores if rate > dot_cycles)
-    line = ("%-30s %4d frames  scoring %.3f to %.3f (%d above %d)  dot_out %.3f to %.3f  "
+    line = ("%-42s %4d frames  scoring %.3f to %.3f (%d above %d)  dot_out %.3f to %.3f  "
             "most lost before one row %d, most held for a credit %d" % (
                 name, len(results), min(scores), max(scores), slower, dot_cycles, min(outs), max(outs),
                 lost, credit))
+    if "hold" in results[0]:
+        line += "\n  lost at scoring %d to %d cycles, at dot_out %d to %d" % (
+            min(result["score_cost"] for result in results), max(result["score_cost"] for result in results),
+            min(result["out_cost"] for result in results), max(result["out_cost"] for result in results))
 
     # the window at dot_out against the one at scoring, fitted to the count difference of its end rows
     spread = [result["counts"][END_ROW] - result["counts"][FIRST_ROW] for result in results]
@@ -297,13 +342,14 @@ def main():
 
     jobs = []
     groups = []
-    for name, lanes, frames, wide in sets():
+    for name, lanes, frames, wide, placement in sets():
         source = arguments.eight if lanes == 8 else arguments.four
         slug = name.replace(" ", "_").replace(",", "")
         group = []
         for index, (counts, seed, total) in enumerate(frames):
             group.append(len(jobs))
-            jobs.append((name, index, source, lanes, counts, seed, total, wide, arguments.out / slug / str(index)))
+            jobs.append((name, index, source, lanes, counts, seed, total, wide, placement,
+                         arguments.out / slug / str(index)))
         groups.append((name, lanes, group, wide))
 
     with ProcessPoolExecutor(arguments.jobs) as pool:
