@@ -32,7 +32,10 @@ Findings
        Port 0 reads when it has no write. The schedule for the worst cases is
        in the specification (Dot store, Access schedule).
      - ``test=store`` (every neighbour of one parity, a dense row after a
-       sparse one); ``test=workload`` (score_cycles_per_dot)
+       sparse one); ``test=workload`` (score_cycles_per_dot). Not covered
+       for the rate: with every dot of every row in one macro that macro
+       carries all four accesses, and the eight-lane grade misses one dot
+       every 2 cycles (``make r30-rate-rows``, specification, Release 2.0)
    * - R2
      - Direct-mapped band loses dots. Two dots at x = 203 and 215 fall in one
        column and the second overwrites the first unseen; about a fifth of a

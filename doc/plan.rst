@@ -121,8 +121,8 @@ one it emits. A row is loaded only once it is closed, and the builder of 1.x
 loads row r + 2 while it emits row r, so an empty or nearly empty row r
 exposes the load. With four lanes, the random frames of 8 to 32 dots a row in
 `Release 2.0`_ read at most 4.008 cycles a dot at scoring, and an empty row
-among 32-dot rows costs 36 cycles, all of them waits on the builder (run
-rate_rows_3_0).
+among 32-dot rows costs 36 cycles, all of them waits on the builder, with the
+dots spread, at a pitch or in one store macro (run rate_rows_placement).
 
 Rectifier
 ---------
@@ -255,7 +255,9 @@ the ports is free and changes no output.
    * - Every dot of a row in one macro (all columns of one parity)
      - builder read of the row at up to 1 dot per cycle, egress read of an
        older row, ingest writes of a newer row at 1 per cycle
-     - port 1 for the reads, port 0 for the writes and for a read when idle
+     - port 1 for the reads, port 0 for the writes and for a read when idle.
+       With every row so placed the macro carries four accesses a dot, and
+       the eight-lane grade loses cycles (`Release 2.0`_)
    * - A dense row (up to 64 dots) after a sparse one
      - builder read of 64 cells in 32 to 64 cycles while it emits the sparse
        row
@@ -265,9 +267,14 @@ the ports is free and changes no output.
    * - Write-back and ingest on one macro in one cycle
      - two writes
      - the write-back waits a cycle. Both average one dot every 2 cycles,
-       but ingest takes a dot every cycle while the band has room, so the 32
-       write-backs of a row waited up to 21 cycles in run rate_rows_3_0
-       (`Release 2.0`_)
+       but ingest takes a dot every cycle while the band has room. While the
+       write-backs of row r are pending, ingest can write only rows r + 4 to
+       r + 7: row r is emitted only once row r + 1 is loaded, so closed, so
+       every dot of rows up to r + 3 is stored, and row r + 8 waits for row
+       r to retire. The write-backs of a row therefore wait at most once for
+       each dot of those four rows, 128 cycles for 32-dot rows. The 32
+       write-backs of one row waited up to 52 cycles in run
+       rate_rows_placement (`Release 2.0`_)
 
 Rows are released to egress (relaxed) when relaxation reports that the last
 write-back of the row is done, and retire when egress has read every cell.
@@ -778,19 +785,57 @@ the one row two before it. A row is granted only when it is closed and inside
 the band, so no write meets its addresses.
 
 In the rest of this section a full row holds 28 to 32 dots and a light row
-fewer than 24. Scoring keeps one dot every 2 cycles, from the first dot of row
-4 to the first dot of row 28, on every frame whose rows all hold 24 to 32
-dots, with dot_in valid in every cycle and dot_out_ready high. In run
-rate_rows_3_0 (``make r30-rate-rows``, on the RTL of 3.0) 600 such frames,
-drawn at random, read exactly 2.000 cycles a dot there. Light rows hold
-scoring in three ways, which often meet:
+fewer than 24. Cycles lost are counted at scoring from the first dot of row 4
+to the first dot of row 28, beyond 2 cycles for each dot of rows 4 to 27, or
+the same way at dot_out, with dot_in valid in every cycle and dot_out_ready
+high. Every figure below is what the frames of run rate_rows_placement
+(``make r30-rate-rows``, on the RTL of 3.0 and of 1.1) read. None of them is a
+bound.
+
+Where the dots of a row fall in the store sets the macro that each of their
+accesses meets, and so how often write-backs and row reads wait (`Access
+schedule`_). The run places the dots in three ways:
+
+* spread: x steps of 84 to 120 pixels, with a disparity of 45 to 95 pixels
+  that varies smoothly along the row;
+* pitch: projector dots from below pixel 62.5 in x steps of 114.7 to 117.2
+  pixels, with one disparity of 50 to 125 pixels for each row;
+* one macro: one dot in every second column, in the columns whose parity is
+  row[1], so that every dot of the frame is stored in ``u_store_0``.
+
+With one macro, that macro carries all four accesses of every dot. Port 0
+takes the two writes, and the two reads take port 1 in turns, or port 0 in a
+cycle without a write. At one dot every 2 cycles the macro has no cycle to
+spare, so a cycle that it loses is never won back.
+
+No bound over every placement is derived. Ingest takes port 0 first, so a row
+that retires later also makes ingest write later, and that can let a
+write-back through sooner. A wait at one access can therefore spare waits at
+later ones, so the one-macro placement, in which every two accesses of a cycle
+meet on one macro, is not known to be the slowest. Two limits do hold for
+every placement, those of the access schedule: the write-backs of a row wait
+at most once for each dot of the four rows that ingest can write meanwhile,
+and a row read waits at most once for each cell that it reads. Adding these
+limits over the rows gives no useful bound, since the write-back limit alone
+is 128 cycles for every 32-dot row, and the waits that they allow cannot all
+happen together.
+
+Scoring keeps one dot every 2 cycles on every spread frame of the run whose
+rows all hold 24 to 32 dots: 600 such frames, drawn at random, read exactly
+2.000 cycles a dot. The rate depends on the placement as well as on the row
+counts. With every dot in one macro, 24 frames of the same row counts lose 55
+to 96 cycles (2.058 to 2.146 cycles a dot), and a frame of 32-dot rows loses
+20.
+
+Light rows hold scoring in three ways, which often meet:
 
 * Relaxation returns a row's slot in its window of three rows, empty rows
   included, when pass 2 of the row ends. The write-backs of a row wait while
-  ingest writes to the same store macro (`Access schedule`_), so the slot of
-  a 32-dot row returned 47 to 67 cycles after its last dot was scored. A full
-  row followed by two light rows holds the first dot of the next row until
-  then.
+  ingest writes to the same store macro (`Access schedule`_). In the frames
+  below, the slot of row 6 (32 dots) returned 46 to 69 cycles after its last
+  dot was scored when the dots were spread or at a pitch, and 98 cycles with
+  one macro. A full row followed by two light rows holds the first dot of the
+  next row until then.
 * Two light rows two rows before a full row leave the full row's load exposed,
   by the formula above.
 * A row closes only when the first dot of the row three after it is taken at
@@ -799,38 +844,51 @@ scoring in three ways, which often meet:
   it is closed and loaded, so the builder waits although neither pattern above
   is present.
 
-The table gives the cycles lost at scoring by the dots that two light rows
-hold together, with full rows of 28 and 32 dots among rows of 24 and 32 (run
-rate_rows_3_0).
+The table gives the cycles lost at scoring in frames with a full row of 28 or
+32 dots just before two rows, or two rows after them, among rows of 24 and 32
+dots, by the number of dots that the two rows hold together. With one macro,
+frames of 24 to 32 dots lose 55 to 96 cycles with no light row at all, so
+most of what the one-macro columns show comes from the placement.
 
 .. list-table::
    :header-rows: 1
 
-   * - Dots in the two light rows
-     - Full row just before them
-     - Full row two rows after them
+   * - Dots in the two rows
+     - Full row just before, spread
+     - Full row just before, one macro
+     - Full row two rows after, spread
+     - Full row two rows after, one macro
    * - 0
      - 54 to 66
+     - 100 to 121
      - 52 to 62
+     - 99 to 119
    * - 8
      - 36 to 45
+     - 79 to 110
      - 28 to 43
+     - 86 to 111
    * - 16
      - 21 to 34
+     - 73 to 99
      - 16 to 28
+     - 69 to 110
    * - 24
      - 5 to 18
+     - 62 to 81
      - 2 to 12
+     - 62 to 96
    * - 32
      - 0 to 4
+     - 44 to 69
      - 0 to 4
+     - 57 to 100
 
-On frames drawn at random, in which no two rows with fewer than 28 dots
-together stand just after a full row or two rows before one, scoring reads as
-follows (run rate_rows_3_0). In the frames of 16 dots a row or more no dot was
-held for a row credit, so every cycle lost there was a wait on the builder, up
-to 12 before one row with rows of 22 to 32 dots and up to 34 with rows of 16
-to 32.
+On spread frames drawn at random, in which no two rows with fewer than 28
+dots together stand just after a full row or two rows before one, scoring
+reads as follows. In the frames of 16 dots a row or more no dot was held for
+a row credit, so every cycle lost there was a wait on the builder, up to 12
+before one row with rows of 22 to 32 dots and up to 34 with rows of 16 to 32.
 
 .. list-table::
    :header-rows: 1
@@ -858,36 +916,95 @@ to 32.
      - 4.000 to 4.008
 
 At dot_out the same window reads 1.932 to 2.037 cycles a dot on the 600
-frames of 24 to 32 dots. A row's first beat leaves about 3 cycles
+spread frames of 24 to 32 dots. A row's first beat leaves about 3 cycles
 later, after its first dot is scored, for each dot that the row holds, so the
 counts of rows 4 and 28 move the ends of the window.
 
-A full row followed by two empty rows shows the first way and the third. In
-frames of 32-dot rows with rows 7, 8 and 10 empty, counted from the acceptance
-of row 6's last dot at scoring (six placements of the dots, run
-rate_rows_3_0):
+A full row followed by two empty rows shows the first way and the third. The
+frames hold 32 dots in every row but the empty ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Empty rows
+     - Placement
+     - Frames
+     - Lost at scoring
+     - Lost at dot_out
+   * - 7, 8 and 10
+     - spread
+     - 6
+     - 100 to 118
+     - 86 to 105
+   * - 7, 8 and 10
+     - pitch
+     - 32
+     - 107 to 119
+     - 89 to 105
+   * - 7, 8 and 10
+     - one macro
+     - 1
+     - 173
+     - 139
+   * - 7 and 8
+     - spread
+     - 6
+     - 50 to 62
+     - 36 to 49
+   * - 7 and 8
+     - pitch
+     - 32
+     - 47 to 68
+     - 34 to 55
+   * - 7 and 8
+     - one macro
+     - 1
+     - 119
+     - 77
+   * - 10
+     - spread
+     - 6
+     - 2
+     - -16 to -13
+   * - 10
+     - pitch
+     - 32
+     - 2
+     - -21 to -6
+   * - 10
+     - one macro
+     - 1
+     - 58
+     - 51
+
+With rows 7, 8 and 10 empty, counted from the acceptance of row 6's last dot
+at scoring, the 38 spread and pitch frames read as follows, with the frame of
+one macro in parentheses:
 
 * Rows 7 and 8 pass as empty beats at cycles 2 and 4.
-* The first dot of row 9 is presented at cycle 12 to 22 and waits 34 to 50
-  cycles for a row credit. It is accepted at cycle 48 to 68, one cycle after
-  row 6's slot returns.
-* Row 6's 32 write-backs run from cycle 16 to cycle 50 to 69, and wait 2 to
-  21 of those cycles on ingest writes to the same macro.
-* The hold delays row 6 at dot_out (first beat at cycle 60 to 79), and the
-  dots of row 14 wait for its slot, so the first dot of row 15 is taken only
-  at cycle 121 to 140. Row 12 closes then, its load starts a cycle later, and
-  the builder waits 48 to 54 cycles before row 11.
+* The first dot of row 9 is presented at cycle 12 to 22 (44) and waits for a
+  row credit. It is accepted at cycle 48 to 68 (99), one cycle after row 6's
+  slot returns.
+* Row 6's 32 write-backs run from cycle 16 to cycle 50 to 69 (100), and wait
+  2 to 21 (52) of those cycles on ingest writes to the same macro.
+* The hold delays row 6 at dot_out (first beat at cycle 60 to 79, or 110),
+  and the dots of row 14 wait for its slot, so the first dot of row 15 is
+  taken only at cycle 121 to 140 (171). Row 12 closes then, its load starts a
+  cycle later, and the builder waits 48 to 58 (50) cycles before row 11.
+* With one macro, row 18 loses a further 24 cycles, because row 13 retires
+  late, so row 19 closes late.
 
-Together this costs 100 to 118 cycles beyond the rate at scoring and 86 to 105
-at dot_out. With row 10 full instead, the builder's load of row 10 holds row
-9 until cycle 50 to 60 and the row credit adds 0 to 12 cycles, 50 to 62 cycles
-at scoring and 36 to 49 at dot_out. A single empty row (row 10) costs 2 cycles
-at scoring. With four lanes the same frames cost 80, 76 and 36 cycles, nearly
-all of them waits on the builder.
+With row 10 full instead, the builder's load of row 10 holds row 9, which is
+presented at cycle 36 to 62 (80) and accepted at cycle 47 to 70 (99). With
+one macro a single empty row (row 10) costs 58 cycles, against 2 in all 38
+other frames, so most of what that placement costs is not due to the empty
+rows. With four lanes the three kinds of frame cost 80, 76 and 36 cycles in
+both windows, in each of their 15 frames with the dots spread, at a pitch or
+in one macro.
 
 The sustained workload of 2.0 (test=workload) has rows of mixed density with
-full rows after sparse ones, and no sequence in which relaxation holds
-scoring (Dot-ID decoder verification, Release 2.0).
+full rows after sparse ones, spread dots, and no sequence in which relaxation
+holds scoring (Dot-ID decoder verification, Release 2.0).
 
 
 Release 2.1

@@ -289,16 +289,17 @@ builder, at rows 7, 10, 15 and 18. With the builder of 2.0 one wait of 6
 cycles is left, at row 18, where the band is full and the next full row closes
 late.
 
-``make r30-rate-rows`` runs frames drawn under rules on their row counts, and
-the frames of the full row before two empty rows, on the RTL of 3.0 and of
-1.1 with the bench of each. The probe ``tb/rate_probe.sv`` instantiates the
-bench and prints each dot accepted at scoring, each cycle held for a row
-credit, the write-backs, the builder's loads, the dots taken at the store
-input and the first beat of each row at dot_out. ``scripts/rate_rows.py``
-times the window from row 4 to row 28 at scoring and at dot_out. It fails
-when a frame cannot be run or its bench run fails, never on a rate. Its
-figures are in the specification (Release 2.0) and come from run
-rate_rows_3_0.
+``make r30-rate-rows`` runs frames drawn under rules on their row counts, the
+frames of light rows beside a full row, and the frames of the full row before
+two empty rows, on the RTL of 3.0 and of 1.1 with the bench of each. The dots
+are spread along each row, at a pitch with one disparity a row, or all in one
+store macro. The probe ``tb/rate_probe.sv`` instantiates the bench and prints
+each dot accepted at scoring, each cycle held for a row credit, the
+write-backs, the builder's loads, the dots taken at the store input and the
+first beat of each row at dot_out. ``scripts/rate_rows.py`` times the window
+from row 4 to row 28 at scoring and at dot_out. It fails when a frame cannot be
+run or its bench run fails, never on a rate. Its figures are in the
+specification (Release 2.0) and come from run rate_rows_placement.
 
 Release 2.1
 -----------
@@ -535,22 +536,22 @@ Known weaknesses
   frames drawn under the same rules from seeds 1 to 12 (``make
   x8-rate-frames``), 10 read between 1.934 and 1.995 cycles a dot and 2 read
   2.014 (seed 5) and 2.037 (seed 10), from rows that close late while the band
-  is full. The goal is met on the workload's own frame. Run rate_rows_3_0
-  shows one dot every 2 cycles at scoring on 600 drawn frames whose rows all
-  hold 24 to 32 dots, not for every such frame, and frames with lighter rows
-  read up to 2.237 cycles a dot (specification, Release 2.0).
+  is full. The goal is met on the workload's own frame. The rate on other
+  frames, and how it follows the row counts and the placement of the dots in
+  the store, is in the specification (Release 2.0).
 * The workload of 2.0 leaves out, by its drawing rule, every sequence in which
   relaxation's three-row window holds scoring, such as a full row followed by
-  two empty rows. Among 32-dot rows that sequence holds the next row 34 to 50
-  cycles for a row credit, because the full row's write-backs wait on ingest
-  writes to the same store macro, and then makes later rows close late: 100
-  to 118 cycles are lost at scoring and 86 to 105 at dot_out (specification,
-  Release 2.0, run rate_rows_3_0). The rule rests on a timing estimate of
-  relaxation (14 cycles, and a margin of 32 cycles for write-backs). Run
-  rate_rows_3_0 saw the first write-back of a 32-dot row 16 cycles after its
-  last dot was scored and up to 21 cycles of waits among its write-backs. The
-  estimate must be measured again if the RTL of relaxation or the store
-  changes.
+  two empty rows, and its dots are spread along each row as in the spread
+  placement of the specification (Release 2.0). The rule rests on a timing
+  estimate of relaxation (14 cycles, and a margin of 32 cycles for
+  write-backs), which the write-backs of a 32-dot row exceed when its dots
+  and those of the rows that ingest writes meanwhile fall in one macro. What
+  such frames cost is in the specification (Release 2.0).
+* The cycles lost by a frame depend on where its dots fall in the store, and
+  the specification gives them only as read from named placements, the
+  slowest of which puts every dot in one macro. No bound over every placement
+  is derived, so a frame may lose more than any figure given. With every dot
+  in one macro even rows of 24 to 32 dots miss one dot every 2 cycles.
 * No bench run checks the acknowledge bounds of the register port, a reg reset
   held for a single reg_clk cycle, reg_clk stopped between accesses, or the
   dot from which a rewritten window fence applies (interface, Register port,

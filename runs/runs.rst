@@ -518,6 +518,14 @@ SRAMs rest on their typical view and are estimates.
      - not run
      - not run
      - not run
+   * - rate_rows_placement
+     - RTL of 3.0 and 1.1 only, simulation of 3,131 frames, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 The records are Placed timing (first_place to place_margin), Channel mouths
 (place_margin to mouths_both), Placement density (store_builder_rtl to
@@ -539,8 +547,10 @@ trial floorplans (r30_t1 to r30_t15, at 60% unless named; WNS, TNS and hold are
 placed, overflow that of the flow's global route after the tree), Clock tree of
 release 3.0 (r30_c1 to r30_c8 and r30_d1, routed trials of the tree whose sign-off ran the
 clocks check only), and Release 3.0 (release_3_0, commit 1d546ce, all five releases
-from one clean checkout in one invocation), and Rate on rows of given counts
-(rate_rows_3_0, commit aad2bfb, a simulation of the RTL with no layout). The ECO runs do not route globally from scratch; their
+from one clean checkout in one invocation), Rate on rows of given counts
+(rate_rows_3_0, commit aad2bfb, a simulation of the RTL with no layout) and
+Rate and the placement of the dots (rate_rows_placement, commit f3951aa, the
+same with more frames). The ECO runs do not route globally from scratch; their
 overflow is that of the layout of 1.0 that they start from. In the runs that reached GDS without a
 sign-off, WNS and hold are the flow's own final report, and in the runs that
 stopped at global route they are the router's estimates there.

@@ -151,10 +151,10 @@ clusters by the rules of 2.1, revision 0x00, six mutants of the claim term all
 killed after a new second_claims case for the shadow CONF_MIN, the routed proof
 and own checks, the committed views, digests and pin table, the integration
 notes for a chip that takes 3.0 in place of 2.2, and the release run of all
-five releases in one invocation. For the rate of the eight-lane grade: a rule on
-row counts under which scoring keeps one dot every 2 cycles, and the cycles
-lost outside it, timed at scoring and at dot_out on the RTL of 3.0 and of 1.1
-(run rate_rows_3_0).
+five releases in one invocation. For the rate of the eight-lane grade: the
+cycles lost on frames of given row counts with the dots spread, at a pitch or
+all in one store macro, timed at scoring and at dot_out on the RTL of 3.0 and
+of 1.1 (run rate_rows_placement of commit f3951aa, doc/plan.rst, Release 2.0).
 
 Open:
 
@@ -183,16 +183,14 @@ Open:
   to spare; on 12 more frames drawn under the same rules, 10 read 1.934 to
   1.995 cycles a dot and 2 read 2.014 and 2.037 (`make x8-rate-frames`), from
   rows that close late while the band is full;
-- the eight-lane grade keeps one dot every 2 cycles at scoring on frames whose
-  rows all hold 24 to 32 dots (600 drawn frames, not a proof), and lighter
-  rows lose cycles to relaxation's row credit, to the builder's loads and to
-  rows that close late while the band is full: random frames of 8 to 32 dots
-  read up to 2.237 cycles a dot, and a 32-dot row followed by two empty rows
-  among 32-dot rows costs 100 to 118 cycles at scoring and 86 to 105 at
-  dot_out, where the write-backs of the full row wait on ingest writes and
-  hold the next row 34 to 50 cycles for a row credit (run rate_rows_3_0 of
-  commit aad2bfb, doc/plan.rst, Release 2.0); the workload of 2.0 leaves such
-  sequences out by its drawing rule;
+- the rate of the eight-lane grade follows the row counts and the placement of
+  the dots in the store: frames of 24 to 32 dots a row keep one dot every 2
+  cycles at scoring when their dots are spread but not when they fall in one
+  macro, and light rows beside full ones lose cycles to relaxation's row
+  credit, to the builder's loads and to rows that close late; the cycles lost
+  are given only as read from named placements, with no bound over every
+  placement (doc/plan.rst, Release 2.0); the workload of 2.0 leaves such
+  frames out;
 - the port-1 lanes of 2.0 stand in the middle channel, not in the north and
   south channels as planned, because regions that held them there routed worse
   (runs/x8_trial_2.rst); their capture flip-flops stand at the pins;
@@ -317,7 +315,7 @@ Open:
     make r30-place     # release 3.0: any target of the tree's make file, run inside the copy (r30-gds, r30-views, r30-outline, ...)
     make r30-checks    # release 3.0: routed proof, scan, reset, latency, floorplan, spares and revision, with their bad inputs
     make r30-claims    # release 3.0: second_claims on its RTL and routed netlist
-    make r30-rate-rows           # release 3.0 and 1.1: the rate at scoring and at dot_out on frames drawn under rules on their row counts (specification, Release 2.0)
+    make r30-rate-rows           # release 3.0 and 1.1: the rate at scoring and at dot_out on frames of given row counts and dot placements (specification, Release 2.0)
     make r30-claim-mutants       # release 3.0: six mutants of the claim term, each must fail second_claims (-case: on 2.1, must fail)
     make r30-pins      # release 3.0: the abstract's pins on the edges and in the order of 1.0 (r30-pins-case must fail)
     make r30-digest    # release 3.0: components and metal against the committed digests (r30-metal, -case targets must fail)
@@ -347,3 +345,4 @@ which also says which tool runs each step.
 - [runs/eco_2_2.rst](runs/eco_2_2.rst) and [runs/release_2_2.rst](runs/release_2_2.rst): the ECO and the release run of 2.2
 - [runs/r30_trials.rst](runs/r30_trials.rst), [runs/clock_tree_3_0.rst](runs/clock_tree_3_0.rst) and [runs/release_3_0.rst](runs/release_3_0.rst): the trial floorplans, the clock tree and the release run of 3.0
 - [runs/rate_rows_3_0.rst](runs/rate_rows_3_0.rst): the rate of the eight-lane grade on rows of given counts
+- [runs/rate_rows_placement.rst](runs/rate_rows_placement.rst): the same with the placement of the dots as a variable
