@@ -185,27 +185,33 @@ check-withdrawn: place
 	! grep -l "$(WITHDRAWN)" $(SYNTH_DIR)/$(DESIGN).v $(RESULTS)/1_2_yosys.v $(PLACED_DEF) $(KIT_DIR)/*
 	@echo "no netlist, layout or kit view holds $(WITHDRAWN)"
 
-# whole sign-off of each release: release 1.0 from its routed layout, release 1.1 from the
-# ECO on that layout, releases 2.1 and 3.0 from their own layouts and 2.2 from the ECO on 2.1,
-# each followed by the proof of its routed netlist against its RTL and the own checks on that
-# netlist. Release 2.0 is signed off by make signoff-2.0.
-# The sign-off configurations name the files of the base run, of the ECOs and of the
+# whole sign-off of each current release: release 1.0 from its routed layout, release 1.1
+# from the ECO on that layout, releases 2.3 and 3.1 from their own layouts, each followed by
+# the proof of its routed netlist against its RTL and the own checks on that netlist.
+# Releases 2.0, 2.1 and 3.0 are signed off by make signoff-2.0, signoff-2.1 and signoff-3.0.
+# The sign-off configurations name the files of the base run, of the ECO and of the
 # eight-lane builds. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 # Two sign-offs run side by side: with three at once the 48 GB of the machine ran out (release
-# run Release 2.1). One lane signs off 1.0, 1.1 and 3.0, the other 2.1 and 2.2, and the layout
-# of 3.0 is built beside them from the start, so that its sign-off finds it ready; a lock keeps
+# run Release 2.1). One lane signs off 1.0 and 1.1, the other 2.3 and 3.1, and the layout of
+# 3.1 is built beside them from the start, so that its sign-off finds it ready; a lock keeps
 # the two from building it at once.
 FINAL_DEF = $(RESULTS)/6_final.def
 SIGNOFF_JOBS = 4
-.PHONY: signoff signoff-1.x layouts-1.x layouts-3.0 signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.x signoff-2.1 signoff-2.2 signoff-3.0
+.PHONY: signoff signoff-1.x layouts-1.x signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 layouts-3.0 signoff-3.0 \
+    signoff-eight signoff-2.3 layouts-3.1 signoff-3.1
 signoff:
-	$(MAKE) --no-print-directory -k -j3 signoff-1.x signoff-2.x layouts-3.0
+	$(MAKE) --no-print-directory -k -j3 signoff-1.x signoff-eight layouts-3.1
 
 signoff-1.x:
 	@status=0; \
 	$(MAKE) --no-print-directory -j1 signoff-1.0 || status=1; \
 	$(MAKE) --no-print-directory -j1 signoff-1.1 || status=1; \
-	$(MAKE) --no-print-directory -j1 signoff-3.0 || status=1; \
+	exit $$status
+
+signoff-eight:
+	@status=0; \
+	$(MAKE) --no-print-directory -j1 signoff-2.3 || status=1; \
+	$(MAKE) --no-print-directory -j1 signoff-3.1 || status=1; \
 	exit $$status
 
 # the layouts of 1.0 and 1.1 are built one stage at a time
@@ -240,11 +246,12 @@ signoff-2.1:
 	    r21-fold-case r21-rate r21-pins prove-port1-select prove-port1-select-case || status=1; \
 	exit $$status
 
-# 2.2 is made from the layout of 2.1 rebuilt in this checkout, so it follows 2.1 in its lane
-signoff-2.x:
+signoff-2.3:
+	$(MAKE) --no-print-directory -j1 r23-views
 	@status=0; \
-	$(MAKE) --no-print-directory -j1 signoff-2.1 || status=1; \
-	$(MAKE) --no-print-directory -j1 signoff-2.2 || status=1; \
+	$(MAKE) --no-print-directory -j1 r23-signoff || status=1; \
+	$(MAKE) --no-print-directory -j1 -k r23-checks r23-handoff r23-digest r23-digest-case r23-metal r23-metal-case \
+	    r23-fold-case r23-rate r23-pins r23-claims || status=1; \
 	exit $$status
 
 layouts-3.0:
@@ -258,13 +265,15 @@ signoff-3.0: layouts-3.0
 	    r30-rate r30-pins r30-pins-case r30-claims r30-claim-mutants r30-claim-mutants-case || status=1; \
 	exit $$status
 
-signoff-2.2:
-	$(MAKE) --no-print-directory -j1 r22-views
+layouts-3.1:
+	mkdir -p $(BUILD)
+	flock $(BUILD)/r31.lock $(MAKE) --no-print-directory -j1 r31-views
+
+signoff-3.1: layouts-3.1
 	@status=0; \
-	$(MAKE) --no-print-directory -j1 r22-signoff || status=1; \
-	$(MAKE) --no-print-directory -j1 -k r22-checks r22-handoff r22-digest r22-masks r22-layers r22-rate r22-pins \
-	    r22-claims r22-claims-21 r22-start-case r22-floorplan-case || status=1; \
-	$(MAKE) --no-print-directory -j1 -k r22-judge r22-taps || status=1; \
+	$(MAKE) --no-print-directory -j1 r31-signoff || status=1; \
+	$(MAKE) --no-print-directory -j1 -k r31-checks r31-handoff r31-digest r31-digest-case r31-metal r31-metal-case \
+	    r31-rate r31-pins r31-pins-case r31-claims r31-claim-mutants r31-claim-mutants-case || status=1; \
 	exit $$status
 
 # views for a top: abstract, Liberty of each corner and plain constraints of each mode,
@@ -497,6 +506,8 @@ include x8/release_2_0.mk
 
 include x8/release_2_1.mk
 
-include eco/release_2_2.mk
-
 include x8/release_3_0.mk
+
+include x8/release_2_3.mk
+
+include x8/release_3_1.mk

@@ -51,43 +51,39 @@ step eco-term-mutants-bad-input make --no-print-directory eco-term-mutants-case
 # release 2.0: its patch still applies to the tree
 step x8-source make --no-print-directory x8-source
 
-# release 2.1 from its patched copy: model, bench, and the flow through placement with the
-# spare clusters and the metal revision cells
-step r21-source make --no-print-directory r21-source
-step r21-model python3 -m unittest discover -s build/r21/source/model
-step r21-model-cases python3 build/r21/source/model/make_cases.py --check
-step r21-bench signoff run -j 8 signoff/dot_id_decoder_2_1.toml --only lock,design,bench --out build/signoff/r21_bench
-step r21-flow make --no-print-directory r21-place
-step r21-flow-constraints make --no-print-directory r21-check-flow
-step r21-equivalence make --no-print-directory r21-equiv
-step r21-early make --no-print-directory r21-early
-step r21-floorplan make --no-print-directory r21-check-floorplan
-step r21-scan make --no-print-directory r21-check-scan
+# release 2.3 from its patched copy: model, bench, the claim rule on the RTL, and the flow
+# through placement with the spare clusters and the metal revision cells
+step r23-source make --no-print-directory r23-source
+step r23-model python3 -m unittest discover -s build/r23/source/model
+step r23-model-cases python3 build/r23/source/model/make_cases.py --check
+step r23-bench signoff run -j 8 signoff/dot_id_decoder_2_3.toml --only lock,design,bench --out build/signoff/r23_bench
+step r23-claims make --no-print-directory r23-claims-rtl
+step r23-flow make --no-print-directory r23-place
+step r23-flow-constraints make --no-print-directory r23-check-flow
+step r23-equivalence make --no-print-directory r23-equiv
+step r23-early make --no-print-directory r23-early
+step r23-floorplan make --no-print-directory r23-check-floorplan
+step r23-scan make --no-print-directory r23-check-scan
 
-# release 2.2 from its patched copy: model, bench, and the new claim cases, which pass on its
-# RTL and fail on that of 2.1
-step r22-source make --no-print-directory r22-source
-step r22-model python3 -m unittest discover -s build/r22/source/model
-step r22-model-cases python3 build/r22/source/model/make_cases.py --check
-step r22-bench signoff run -j 8 signoff/dot_id_decoder_2_2.toml --only lock,design,bench --out build/signoff/r22_bench
-step r22-claims make --no-print-directory r22-claims-rtl
-step r22-claims-on-2.1 make --no-print-directory r22-claims-rtl-21
-
-# release 3.0 from its patched copy: model, bench, claim rule and the mutants of its term on the
-# RTL, and the flow through placement in the smaller outline
-step r30-source make --no-print-directory r30-source
-step r30-model python3 -m unittest discover -s build/r30/source/model
-step r30-model-cases python3 build/r30/source/model/make_cases.py --check
-step r30-bench signoff run -j 8 signoff/dot_id_decoder_3_0.toml --only lock,design,bench --out build/signoff/r30_bench
-step r30-claims make --no-print-directory r30-claims-rtl
-step r30-claim-mutants make --no-print-directory r30-claim-mutants
-step r30-claim-mutants-bad-input make --no-print-directory r30-claim-mutants-case
-step r30-flow make --no-print-directory r30-place
-step r30-flow-constraints make --no-print-directory r30-check-flow
-step r30-equivalence make --no-print-directory r30-equiv
-step r30-early make --no-print-directory r30-early
-step r30-floorplan make --no-print-directory r30-check-floorplan
-step r30-scan make --no-print-directory r30-check-scan
+# release 3.1 from its patched copy: model, bench, its store test on the RTL of 3.0, claim
+# rule and the mutants of its term on the RTL, and the flow through placement in the smaller
+# outline
+step r31-source make --no-print-directory r31-source
+step r31-model python3 -m unittest discover -s build/r31/source/model
+step r31-model-cases python3 build/r31/source/model/make_cases.py --check
+step r31-bench signoff run -j 8 signoff/dot_id_decoder_3_1.toml --only lock,design,bench --out build/signoff/r31_bench
+step r31-store-rate-bad-input make --no-print-directory r31-parity-case
+step macro-balance make --no-print-directory macro-balance
+step macro-balance-bad-input make --no-print-directory macro-balance-case
+step r31-claims make --no-print-directory r31-claims-rtl
+step r31-claim-mutants make --no-print-directory r31-claim-mutants
+step r31-claim-mutants-bad-input make --no-print-directory r31-claim-mutants-case
+step r31-flow make --no-print-directory r31-place
+step r31-flow-constraints make --no-print-directory r31-check-flow
+step r31-equivalence make --no-print-directory r31-equiv
+step r31-early make --no-print-directory r31-early
+step r31-floorplan make --no-print-directory r31-check-floorplan
+step r31-scan make --no-print-directory r31-check-scan
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

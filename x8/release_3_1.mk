@@ -1,0 +1,24 @@
+# Release 3.1: the function of 3.0 with the store's macro balance, laid out again in the
+# outline of 3.0 by its flow. Its targets are those of 3.0, run with the folder, patches,
+# configuration and views of 3.1: make r31-place, r31-signoff, r31-checks, ...
+R31_PATCH = x8/release_3_1.patch
+R31 = R30_NAME=3.1 R30_DIR=$(BUILD)/r31 R30_RUN=r31 R30_TOML=signoff/$(DESIGN)_3_1.toml R30_HANDOFF=handoff/3.1 \
+    R30_DIGEST=x8/release_3_1.digest R30_METAL=x8/release_3_1.metal \
+    R30_PATCHES="$(ECO_PATCH) $(X8_PATCH) $(R21_PATCH) $(R22_PATCH) $(R30_PATCH) $(STORE_PATCH) $(R31_PATCH)"
+
+# any target of 3.0 with the files of 3.1
+r31-%:
+	$(MAKE) --no-print-directory r30-$* $(R31)
+
+# The store test of 3.1 must fail on the RTL of 3.0, whose store puts every dot of its first
+# parity frame in one macro. The bench and cases are those of 3.1.
+R31_CHECKS = $(BUILD)/checks/r31
+.PHONY: r31-parity-case
+r31-parity-case: r30-source r31-source
+	mkdir -p $(R31_CHECKS)/parity_case
+	files=$$(cd $(R30_SOURCE) && for file in $$(tclsh $(CURDIR)/scripts/rtl_files.tcl); do echo $(R30_SOURCE)/$$file; done); \
+	    ! $(NETLIST_SIM) $(R31_CHECKS)/parity_case/bench.log $(CELL_MODELS) dot_id_decoder_tb $$files $(SRAM_MODEL) \
+	    tb/models/sky130_fd_sc_hd__sdlclkp_1.v $(BUILD)/r31/source/tb/dot_id_decoder_tb.sv \
+	    +test=store +cases=$(BUILD)/r31/source/tests/cases/ +period_ns=12.5
+	grep "^BENCH FAIL$$" $(R31_CHECKS)/parity_case/bench.log
+	grep "above 2.000 cycles a dot" $(R31_CHECKS)/parity_case/bench.log
