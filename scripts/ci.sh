@@ -73,6 +73,7 @@ step r31-model python3 -m unittest discover -s build/r31/source/model
 step r31-model-cases python3 build/r31/source/model/make_cases.py --check
 step r31-bench signoff run -j 8 signoff/dot_id_decoder_3_1.toml --only lock,design,bench --out build/signoff/r31_bench
 step r31-store-rate-bad-input make --no-print-directory r31-parity-case
+step r31-rate-rows-bad-input make --no-print-directory r31-rate-rows-case
 step macro-balance make --no-print-directory macro-balance
 step macro-balance-bad-input make --no-print-directory macro-balance-case
 step r31-claims make --no-print-directory r31-claims-rtl

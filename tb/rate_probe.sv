@@ -33,6 +33,9 @@ module rate_probe;
     if (bench.dut.build_request && bench.dut.build_granted) begin
       $display("PROBE %0d load %0d", cycle, bench.dut.build_row);
     end
+    if (bench.dut.u_store.placed_valid) begin
+      $display("PROBE %0d store %0d %0d", cycle, bench.dut.u_store.placed_row, bench.dut.u_store.placed_macro);
+    end
     if (bench.dut.dot_out_valid && bench.dut.dot_out_ready && !bench.dut.dot_out_data[47]) begin
       $display("PROBE %0d out %0d", cycle, bench.dut.dot_out_data[17:13]);
     end

@@ -72,8 +72,9 @@ r30-early: r30-place
 r30-rate: r30-source
 	$(CHECK_ENV) scripts/check_rate.sh $(R30_SOURCE) $(R30_CHECKS)/rate
 
-# the scoring rate of 3.0 and of 1.1 on frames of given row counts, with the dots spread, at a
-# pitch or all in one store macro, a measurement that fails only where a frame cannot be run
+# the scoring rate of the eight-lane RTL and of 1.1 on frames of given row counts and dot
+# placements (make r31-rate-rows for 3.1), a measurement that fails where a frame cannot be
+# run or where the store of a placement drawn against the balanced pair rule takes other macros
 r30-rate-rows: r30-source eco-source
 	$(CHECK_ENV) python3 scripts/rate_rows.py --eight $(R30_SOURCE) --four $(ECO_SOURCE) \
 	    --out $(R30_CHECKS)/rate_rows --jobs $(NUM_CORES)

@@ -22,3 +22,12 @@ r31-parity-case: r30-source r31-source
 	    +test=store +cases=$(BUILD)/r31/source/tests/cases/ +period_ns=12.5
 	grep "^BENCH FAIL$$" $(R31_CHECKS)/parity_case/bench.log
 	grep "above 2.000 cycles a dot" $(R31_CHECKS)/parity_case/bench.log
+
+# The rate measurement must fail on the RTL of 3.0, whose store does not take the macros of the
+# balanced pair rule.
+.PHONY: r31-rate-rows-case
+r31-rate-rows-case: r30-source eco-source
+	mkdir -p $(R31_CHECKS)
+	! $(CHECK_ENV) python3 scripts/rate_rows.py --eight $(R30_SOURCE) --four $(ECO_SOURCE) --only "32 dots, pairs last" \
+	    --out $(R31_CHECKS)/rate_rows_case --jobs $(NUM_CORES) > $(R31_CHECKS)/rate_rows_case.txt
+	grep "^FAIL: .* the store's macros in row .* are not those of the balanced pair rule" $(R31_CHECKS)/rate_rows_case.txt
