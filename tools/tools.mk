@@ -25,6 +25,8 @@ endef
 ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE)
 # routed clock tree evened out by the router's own step, in layouts whose route hook asks for it
 export ROUTED_CLOCK_TCL = tools/routed_clock.tcl
+# signal nets repaired on the extraction of the routed layout, in layouts whose route hook asks
+export ROUTED_REPAIR_TCL = tools/routed_repair.tcl
 
 # the wiring of an ECO's routes checked for opens before they are spliced in
 export WIRING_CHECK_TCL = tools/wiring_check.tcl
