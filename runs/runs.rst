@@ -526,6 +526,14 @@ SRAMs rest on their typical view and are estimates.
      - not run
      - not run
      - not run
+   * - rate_rows_balance
+     - RTL of 3.1 and 1.1 only, simulation of 3,531 frames, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 The records are Placed timing (first_place to place_margin), Channel mouths
 (place_margin to mouths_both), Placement density (store_builder_rtl to
@@ -550,7 +558,9 @@ clocks check only), and Release 3.0 (release_3_0, commit 1d546ce, all five relea
 from one clean checkout in one invocation), Rate on rows of given counts
 (rate_rows_3_0, commit aad2bfb, a simulation of the RTL with no layout) and
 Rate and the placement of the dots (rate_rows_placement, commit f3951aa, the
-same with more frames). The ECO runs do not route globally from scratch; their
+same with more frames), and Rate with the store's macro balance
+(rate_rows_balance, commit 0f6f946, the same on the store of 3.1 with five
+more placements). The ECO runs do not route globally from scratch; their
 overflow is that of the layout of 1.0 that they start from. In the runs that reached GDS without a
 sign-off, WNS and hold are the flow's own final report, and in the runs that
 stopped at global route they are the router's estimates there.
