@@ -28,14 +28,18 @@ Findings
        against 2.
      - high
      - The builder reads each row once into sorted row buffers in flip-flops,
-       so the store sees four accesses per dot. Macro = column[0] xor row[1].
-       Port 0 reads when it has no write. The schedule for the worst cases is
-       in the specification (Dot store, Access schedule).
+       so the store sees four accesses per dot. Macro = column[0] xor row[1],
+       and from 2.3 and 3.1 on also a bit of each column pair that spreads
+       every row over both macros. Port 0 reads when it has no write. The
+       schedule for the worst cases is in the specification (Dot store,
+       Access schedule, and Releases 2.3 and 3.1, Macro balance).
      - ``test=store`` (every neighbour of one parity, a dense row after a
-       sparse one); ``test=workload`` (score_cycles_per_dot). Not covered
-       for the rate: with every dot of every row in one macro that macro
-       carries all four accesses, and the eight-lane grade misses one dot
-       every 2 cycles (``make r30-rate-rows``, specification, Release 2.0)
+       sparse one, and in 2.3 and 3.1 two frames in the columns of one parity
+       held to 2 cycles a dot at dot_out, which fail on the store of 3.0);
+       ``test=workload`` (score_cycles_per_dot); ``make macro-balance``;
+       ``make r31-rate-rows`` (specification, Release 2.0). Releases 2.0 to
+       3.0 miss one dot every 2 cycles when every dot lies in the columns of
+       one parity
    * - R2
      - Direct-mapped band loses dots. Two dots at x = 203 and 215 fall in one
        column and the second overwrites the first unseen; about a fifth of a

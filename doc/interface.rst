@@ -319,8 +319,8 @@ back the value last written, zero-extended. The active copies are not readable.
 Releases
 ~~~~~~~~
 
-The register behaviour above is that of releases 1.1, 2.0, 2.1, 2.2 and 3.0.
-Release 1.0 differs in two registers only. Releases 2.0 to 3.0, the eight-lane
+The register behaviour above is that of releases 1.1 and 2.0 to 3.1.
+Release 1.0 differs in two registers only. Releases 2.0 to 3.1, the eight-lane
 grade, score a dot every 2 cycles where 1.x takes 4, so dots pass through the
 band sooner, and VERSION tells the grades and releases apart. From 2.1 on
 VERSION[7:0] is the metal revision, which a metal-only release changes. Release
@@ -329,8 +329,12 @@ the confidence of every labelled dot; in the earlier releases a second
 candidate is claimed at ``max(1, conf1 >> 1)`` even where that is below
 CONF_MIN. Release 3.0 is the function of 2.2 in a smaller outline, with the
 pins on the same edges in the same order at other places (integration notes,
-Release 3.0). The ports, port timing, register map and every other register
-are the same in all six.
+Release 3.0). Releases 2.3 and 3.1 are 2.2 and 3.0 with a dot store that
+spreads every row over both of its macros, so that they keep the rate of one
+dot every 2 cycles whatever columns the dots fall in (specification, Releases
+2.3 and 3.1). A dot takes the same cell, and dot_out gives the same beats in
+the same order, as in 2.2 and 3.0. The ports, port timing, register map and
+every other register are the same in all eight.
 
 .. list-table::
    :header-rows: 1
@@ -342,6 +346,8 @@ are the same in all six.
      - Release 2.1
      - Release 2.2
      - Release 3.0
+     - Release 2.3
+     - Release 3.1
    * - VERSION
      - 0x0D1D0100
      - 0x0D1D0101
@@ -349,10 +355,14 @@ are the same in all six.
      - 0x0D1D0201
      - 0x0D1D0202
      - 0x0D1D0300
+     - 0x0D1D0203
+     - 0x0D1D0301
    * - COUNT_RANGE, COUNT_LATE, COUNT_FULL, COUNT_UNSCORED, COUNT_DOTS_OUT,
        COUNT_FRAMES
      - wrap from 0xFFFF to 0
      - hold at 0xFFFF until a write clears them
+     - as 1.1
+     - as 1.1
      - as 1.1
      - as 1.1
      - as 1.1
@@ -364,6 +374,8 @@ are the same in all six.
      - as 2.0
      - as 2.0
      - as 2.0
+     - as 2.0
+     - as 2.0
    * - Claim of the second candidate (specification, Pass 2)
      - at ``max(1, conf1 >> 1)``, also below CONF_MIN
      - as 1.0
@@ -371,6 +383,8 @@ are the same in all six.
      - as 1.0
      - only where ``max(1, conf1 >> 1) >= CONF_MIN``; otherwise the dot is
        unlabelled and nothing is claimed
+     - as 2.2
+     - as 2.2
      - as 2.2
 
 Requests that meet

@@ -122,7 +122,7 @@ loads row r + 2 while it emits row r, so an empty or nearly empty row r
 exposes the load. With four lanes, the random frames of 8 to 32 dots a row in
 `Release 2.0`_ read at most 4.008 cycles a dot at scoring, and an empty row
 among 32-dot rows costs 36 cycles, all of them waits on the builder, with the
-dots spread, at a pitch or in one store macro (run rate_rows_placement).
+dots spread, at a pitch or in one store macro (run rate_rows_balance).
 
 Rectifier
 ---------
@@ -177,7 +177,8 @@ Band and macros
 The store holds eight rows of 64 cells. Row r uses band slot ``r[2:0]``. A cell
 (r, c) is in macro ``c[0] ^ r[1]`` (``u_store_0`` or ``u_store_1``) at address
 ``{r[2:0], c[5:1]}``. Rows r - 1 and r + 1 of one column therefore fall in
-different macros. An entry is 32 bits:
+different macros. Releases 2.3 and 3.1 choose the macro of each pair of
+columns when its first dot is placed (`Macro balance`_). An entry is 32 bits:
 
 .. list-table::
    :header-rows: 1
@@ -252,12 +253,14 @@ the ports is free and changes no output.
    * - Case
      - Load on one macro
      - Ports available
-   * - Every dot of a row in one macro (all columns of one parity)
+   * - Every dot of a row in the columns of one parity
      - builder read of the row at up to 1 dot per cycle, egress read of an
        older row, ingest writes of a newer row at 1 per cycle
      - port 1 for the reads, port 0 for the writes and for a read when idle.
-       With every row so placed the macro carries four accesses a dot, and
-       the eight-lane grade loses cycles (`Release 2.0`_)
+       Up to 3.0 the row lies in one macro, and with every row so placed the
+       macro carries four accesses a dot, so the eight-lane grade loses
+       cycles. In 2.3 and 3.1 at most (2n + 1) / 3 of a row's n dots share a
+       macro (`Macro balance`_), and the rate holds (`Release 2.0`_)
    * - A dense row (up to 64 dots) after a sparse one
      - builder read of 64 cells in 32 to 64 cycles while it emits the sparse
        row
@@ -273,8 +276,8 @@ the ports is free and changes no output.
        every dot of rows up to r + 3 is stored, and row r + 8 waits for row
        r to retire. The write-backs of a row therefore wait at most once for
        each dot of those four rows, 128 cycles for 32-dot rows. The 32
-       write-backs of one row waited up to 52 cycles in run
-       rate_rows_placement (`Release 2.0`_)
+       write-backs of one row waited up to 16 cycles in run
+       rate_rows_balance on the store of 3.1 (`Release 2.0`_)
 
 Rows are released to egress (relaxed) when relaxation reports that the last
 write-back of the row is done, and retire when egress has read every cell.
@@ -788,54 +791,51 @@ In the rest of this section a full row holds 28 to 32 dots and a light row
 fewer than 24. Cycles lost are counted at scoring from the first dot of row 4
 to the first dot of row 28, beyond 2 cycles for each dot of rows 4 to 27, or
 the same way at dot_out, with dot_in valid in every cycle and dot_out_ready
-high. Every figure below is what the frames of run rate_rows_placement
-(``make r30-rate-rows``, on the RTL of 3.0 and of 1.1) read. None of them is a
-bound.
+high. The figures below are those of the store of 2.3 and 3.1 (`Releases 2.3
+and 3.1`_), as the frames of run rate_rows_balance (``make r31-rate-rows``, on
+the RTL of 3.1 and of 1.1) read them. They are readings, not bounds. The
+releases 2.0 to 3.0, whose columns alone choose the macro, lose more where the
+dots fall in one macro (`Releases 2.3 and 3.1`_).
 
 Where the dots of a row fall in the store sets the macro that each of their
 accesses meets, and so how often write-backs and row reads wait (`Access
-schedule`_). The run places the dots in three ways:
+schedule`_). The run places the dots in eight ways:
 
 * spread: x steps of 84 to 120 pixels, with a disparity of 45 to 95 pixels
   that varies smoothly along the row;
 * pitch: projector dots from below pixel 62.5 in x steps of 114.7 to 117.2
   pixels, with one disparity of 50 to 125 pixels for each row;
 * one macro: one dot in every second column, in the columns whose parity is
-  row[1], so that every dot of the frame is stored in ``u_store_0``.
+  row[1], which up to 3.0 puts every dot of the frame in ``u_store_0``;
+* pairs last, column runs, and runs with pairs last, drawn against the rule of
+  `Macro balance`_ so that macro 0 takes the most: lone dots first and then the
+  second dots of the pairs whose lone dot went to macro 1, so that macro 0
+  holds 21 of 32 dots in every row; lone dots sent alternately from both ends
+  of the row, so that macro 0 holds the low half of its columns in an unbroken
+  run of up to 16; and both together;
+* even columns and columns of parity row[0], which up to 3.0 put each row in
+  one macro.
 
-With one macro, that macro carries all four accesses of every dot. Port 0
-takes the two writes, and the two reads take port 1 in turns, or port 0 in a
-cycle without a write. At one dot every 2 cycles the macro has no cycle to
-spare, so a cycle that it loses is never won back.
-
-No bound over every placement is derived. Ingest takes port 0 first, so a row
-that retires later also makes ingest write later, and that can let a
-write-back through sooner. A wait at one access can therefore spare waits at
-later ones, so the one-macro placement, in which every two accesses of a cycle
-meet on one macro, is not known to be the slowest. Two limits do hold for
-every placement, those of the access schedule: the write-backs of a row wait
-at most once for each dot of the four rows that ingest can write meanwhile,
-and a row read waits at most once for each cell that it reads. Adding these
-limits over the rows gives no useful bound, since the write-back limit alone
-is 128 cycles for every 32-dot row, and the waits that they allow cannot all
-happen together.
-
-Scoring keeps one dot every 2 cycles on every spread frame of the run whose
-rows all hold 24 to 32 dots: 600 such frames, drawn at random, read exactly
-2.000 cycles a dot. The rate depends on the placement as well as on the row
-counts. With every dot in one macro, 24 frames of the same row counts lose 55
-to 96 cycles (2.058 to 2.146 cycles a dot), and a frame of 32-dot rows loses
-20.
+Scoring keeps one dot every 2 cycles from the first dot of row 4 to the first
+dot of row 28 on every frame whose rows all hold 24 to 32 dots, whatever
+columns the dots fall in. The rule rests on the balance of `Macro balance`_,
+which leaves no macro more than (2n + 1) / 3 of a row's n dots, and on the
+frames of the run: 750 such frames in all eight placements, 600 of them spread
+and 25 in each other placement (24 drawn at random and one of 32-dot rows),
+read exactly 2.000 cycles a dot. It is not proved over every frame. At dot_out
+the same window reads 1.938 to 2.038 cycles a dot on the 600 spread frames. A
+row's first beat leaves about 3 cycles later, after its first dot is scored,
+for each dot that the row holds, so the counts of rows 4 and 28 move the ends
+of the window.
 
 Light rows hold scoring in three ways, which often meet:
 
 * Relaxation returns a row's slot in its window of three rows, empty rows
   included, when pass 2 of the row ends. The write-backs of a row wait while
   ingest writes to the same store macro (`Access schedule`_). In the frames
-  below, the slot of row 6 (32 dots) returned 46 to 69 cycles after its last
-  dot was scored when the dots were spread or at a pitch, and 98 cycles with
-  one macro. A full row followed by two light rows holds the first dot of the
-  next row until then.
+  below, the slot of row 6 (32 dots) returned 48 to 62 cycles after its last
+  dot was scored, in every placement. A full row followed by two light rows
+  holds the first dot of the next row until then.
 * Two light rows two rows before a full row leave the full row's load exposed,
   by the formula above.
 * A row closes only when the first dot of the row three after it is taken at
@@ -846,49 +846,60 @@ Light rows hold scoring in three ways, which often meet:
 
 The table gives the cycles lost at scoring in frames with a full row of 28 or
 32 dots just before two rows, or two rows after them, among rows of 24 and 32
-dots, by the number of dots that the two rows hold together. With one macro,
-frames of 24 to 32 dots lose 55 to 96 cycles with no light row at all, so
-most of what the one-macro columns show comes from the placement.
+dots, by the number of dots that the two rows hold together (136 frames in
+each column).
 
 .. list-table::
    :header-rows: 1
 
    * - Dots in the two rows
-     - Full row just before, spread
-     - Full row just before, one macro
-     - Full row two rows after, spread
-     - Full row two rows after, one macro
+     - Full row just before: spread
+     - one macro
+     - pairs last
+     - Full row two rows after: spread
+     - one macro
+     - pairs last
    * - 0
-     - 54 to 66
-     - 100 to 121
-     - 52 to 62
-     - 99 to 119
+     - 47 to 58
+     - 48 to 58
+     - 53 to 61
+     - 48 to 53
+     - 48 to 52
+     - 51 to 58
    * - 8
-     - 36 to 45
-     - 79 to 110
-     - 28 to 43
-     - 86 to 111
+     - 32 to 44
+     - 34 to 44
+     - 39 to 45
+     - 29 to 40
+     - 31 to 36
+     - 34 to 42
    * - 16
-     - 21 to 34
-     - 73 to 99
-     - 16 to 28
-     - 69 to 110
+     - 18 to 26
+     - 18 to 26
+     - 21 to 29
+     - 14 to 24
+     - 14 to 18
+     - 19 to 28
    * - 24
-     - 5 to 18
-     - 62 to 81
+     - 5 to 16
      - 2 to 12
-     - 62 to 96
+     - 5 to 14
+     - 0 to 8
+     - 0 to 6
+     - 0 to 11
    * - 32
+     - 0
+     - 0
      - 0 to 4
-     - 44 to 69
-     - 0 to 4
-     - 57 to 100
+     - 0
+     - 0
+     - 0
 
 On spread frames drawn at random, in which no two rows with fewer than 28
 dots together stand just after a full row or two rows before one, scoring
 reads as follows. In the frames of 16 dots a row or more no dot was held for
-a row credit, so every cycle lost there was a wait on the builder, up to 12
-before one row with rows of 22 to 32 dots and up to 34 with rows of 16 to 32.
+a row credit, so every cycle lost there was a wait on the builder, up to 6
+before one row with rows of 22 to 32 dots and up to 36 with rows of 16 to 32.
 
 .. list-table::
    :header-rows: 1
@@ -901,24 +912,19 @@ before one row with rows of 22 to 32 dots and up to 34 with rows of 16 to 32.
      - 2.000
    * - 22 to 32
      - 600
-     - 2.000 to 2.019
+     - 2.000 to 2.009
    * - 20 to 32
      - 200
-     - 2.000 to 2.020
+     - 2.000 to 2.003
    * - 16 to 32
      - 200
-     - 2.000 to 2.083
+     - 2.000 to 2.079
    * - 8 to 32
      - 200
-     - 2.000 to 2.237
+     - 2.000 to 2.229
    * - 8 to 32, four lanes (release 1.1)
      - 200
      - 4.000 to 4.008
-
-At dot_out the same window reads 1.932 to 2.037 cycles a dot on the 600
-spread frames of 24 to 32 dots. A row's first beat leaves about 3 cycles
-later, after its first dot is scored, for each dot that the row holds, so the
-counts of rows 4 and 28 move the ends of the window.
 
 A full row followed by two empty rows shows the first way and the third. The
 frames hold 32 dots in every row but the empty ones.
@@ -934,73 +940,67 @@ frames hold 32 dots in every row but the empty ones.
    * - 7, 8 and 10
      - spread
      - 6
-     - 100 to 118
-     - 86 to 105
+     - 104 to 108
+     - 91 to 97
    * - 7, 8 and 10
      - pitch
      - 32
-     - 107 to 119
-     - 89 to 105
+     - 101 to 113
+     - 90 to 102
    * - 7, 8 and 10
      - one macro
      - 1
-     - 173
-     - 139
+     - 107
+     - 97
+   * - 7, 8 and 10
+     - pairs last
+     - 1
+     - 112
+     - 96
    * - 7 and 8
      - spread
      - 6
-     - 50 to 62
-     - 36 to 49
+     - 47 to 58
+     - 38 to 47
    * - 7 and 8
      - pitch
      - 32
-     - 47 to 68
-     - 34 to 55
+     - 47 to 59
+     - 37 to 46
    * - 7 and 8
      - one macro
      - 1
-     - 119
-     - 77
-   * - 10
-     - spread
-     - 6
-     - 2
-     - -16 to -13
-   * - 10
-     - pitch
-     - 32
-     - 2
-     - -21 to -6
-   * - 10
-     - one macro
+     - 54
+     - 45
+   * - 7 and 8
+     - pairs last
      - 1
-     - 58
-     - 51
+     - 61
+     - 45
+   * - 10
+     - every placement
+     - 40
+     - 2
+     - -14 to -7
 
 With rows 7, 8 and 10 empty, counted from the acceptance of row 6's last dot
-at scoring, the 38 spread and pitch frames read as follows, with the frame of
-one macro in parentheses:
+at scoring, the 40 frames read as follows:
 
 * Rows 7 and 8 pass as empty beats at cycles 2 and 4.
-* The first dot of row 9 is presented at cycle 12 to 22 (44) and waits for a
-  row credit. It is accepted at cycle 48 to 68 (99), one cycle after row 6's
-  slot returns.
-* Row 6's 32 write-backs run from cycle 16 to cycle 50 to 69 (100), and wait
-  2 to 21 (52) of those cycles on ingest writes to the same macro.
-* The hold delays row 6 at dot_out (first beat at cycle 60 to 79, or 110),
-  and the dots of row 14 wait for its slot, so the first dot of row 15 is
-  taken only at cycle 121 to 140 (171). Row 12 closes then, its load starts a
-  cycle later, and the builder waits 48 to 58 (50) cycles before row 11.
-* With one macro, row 18 loses a further 24 cycles, because row 13 retires
-  late, so row 19 closes late.
+* The first dot of row 9 is presented at cycle 6 to 18 and waits for a row
+  credit. It is accepted at cycle 49 to 63, one cycle after row 6's slot
+  returns.
+* Row 6's 32 write-backs run from cycle 16 to cycle 51 to 64, and wait 3 to 16
+  of those cycles on ingest writes to the same macro.
+* The hold delays row 6 at dot_out (first beat at cycle 61 to 74), and the dots
+  of row 14 wait for its slot, so the first dot of row 15 is taken only at
+  cycle 122 to 135. Row 12 closes then, its load starts a cycle later, and the
+  builder waits 50 to 52 cycles before row 11.
 
 With row 10 full instead, the builder's load of row 10 holds row 9, which is
-presented at cycle 36 to 62 (80) and accepted at cycle 47 to 70 (99). With
-one macro a single empty row (row 10) costs 58 cycles, against 2 in all 38
-other frames, so most of what that placement costs is not due to the empty
-rows. With four lanes the three kinds of frame cost 80, 76 and 36 cycles in
-both windows, in each of their 15 frames with the dots spread, at a pitch or
-in one macro.
+presented at cycle 44 to 56 and accepted at cycle 49 to 63. With four lanes
+the three kinds of frame cost 80, 76 and 36 cycles in both windows, in each of
+their 15 frames with the dots spread, at a pitch or in one macro.
 
 The sustained workload of 2.0 (test=workload) has rows of mixed density with
 full rows after sparse ones, spread dots, and no sequence in which relaxation
@@ -1209,3 +1209,70 @@ Digests of the routed layout's components (``x8/release_3_0.digest``) and of
 its metal from li1 to met5 (``x8/release_3_0.metal``) are committed at release,
 and ``make r30-digest`` and ``make r30-metal`` compare every rebuild with them,
 so that a later metal-only change of 3.0 starts from the released layout.
+
+
+Releases 2.3 and 3.1
+--------------------
+
+Releases 2.3 and 3.1 are releases 2.2 and 3.0 with a dot store that spreads
+every row over both of its macros. Up to 3.0 the column alone chooses the
+macro (`Band and macros`_), so a frame whose dots all lie in the columns of
+one parity puts the four accesses of every dot on one macro, and the
+eight-lane grade loses 55 to 96 cycles on 24 frames of 24 to 32 dots a row,
+and 20 on 32-dot rows (run rate_rows_placement). 2.3 and 3.1 keep one dot
+every 2 cycles on every such frame (`Release 2.0`_). A dot takes the same
+cell, and dot_out gives the same beats in the same order, as in 2.2 and 3.0,
+so nothing else seen at the ports and registers changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Source
+     - Layout
+     - VERSION
+   * - 2.3
+     - the tree of 2.2 with ``x8/store_balance.patch`` and
+       ``x8/release_2_3.patch`` (``make r23-source``)
+     - laid out again in the outline and pins of 1.x by the flow of 2.1, with
+       spare clusters and the metal revision cells
+     - 0x0D1D0203
+   * - 3.1
+     - the tree of 3.0 with ``x8/store_balance.patch`` and
+       ``x8/release_3_1.patch`` (``make r31-source``)
+     - laid out again in the outline and pins of 3.0 by the flow of 3.0
+     - 0x0D1D0301
+
+The targets of 2.3 are those of 2.1 (``make r23-place`` runs ``r21-place``
+with the folder, patches, sign-off configuration and views of 2.3), and those
+of 3.1 are those of 3.0. The RTL of 2.3 and 3.1 differs only in VERSION.
+
+Macro balance
+~~~~~~~~~~~~~
+
+A cell (r, c) lies in macro ``c[0] ^ r[1] ^ s`` at the address of the earlier
+releases, ``{r[2:0], c[5:1]}``, where s is a bit of band slot ``r[2:0]`` and
+column pair ``c[5:1]``. The bit is set when a dot is placed in the pair:
+
+* a dot whose partner cell (column ``c ^ 1``) is empty takes macro 1 if its row
+  holds more dots in macro 0 than in macro 1, macro 0 if it holds fewer, and
+  macro ``c[0] ^ r[1]`` if both hold as many;
+* a dot whose partner cell holds a dot takes the other macro.
+
+The two cells of a pair therefore lie in different macros, each at the pair's
+address. Each band slot holds its row's count of dots in macro 0 less those in
+macro 1, cleared when the row retires, and a bit s for each of its 32 pairs
+(256 bits, without reset, since a bit is written with every dot placed in its
+pair, before any read of the pair). Both are written a cycle after the
+placement, with the macro write, so that they stay off the placement loop;
+the next dot of the same row takes the dot placed just before it from the
+placed write. The builder's and egress's reads and the write-back find the
+macro from s.
+
+Under this rule a row of n dots puts at most (2n + 1) / 3 of them, rounded
+down, in one macro, whatever their columns and order: 16 of 24, 19 of 28 and
+21 of 32. A row reaches that share when its last dots complete pairs whose
+first dot went to the other macro. ``make macro-balance`` searches every
+order of placements of one row of 1 to 42 dots under the rule, and fails on
+the rule of the earlier releases, in which the columns alone choose.
+

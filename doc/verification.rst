@@ -289,17 +289,20 @@ builder, at rows 7, 10, 15 and 18. With the builder of 2.0 one wait of 6
 cycles is left, at row 18, where the band is full and the next full row closes
 late.
 
-``make r30-rate-rows`` runs frames drawn under rules on their row counts, the
+``make r31-rate-rows`` runs frames drawn under rules on their row counts, the
 frames of light rows beside a full row, and the frames of the full row before
-two empty rows, on the RTL of 3.0 and of 1.1 with the bench of each. The dots
-are spread along each row, at a pitch with one disparity a row, or all in one
-store macro. The probe ``tb/rate_probe.sv`` instantiates the bench and prints
-each dot accepted at scoring, each cycle held for a row credit, the
-write-backs, the builder's loads, the dots taken at the store input and the
-first beat of each row at dot_out. ``scripts/rate_rows.py`` times the window
-from row 4 to row 28 at scoring and at dot_out. It fails when a frame cannot be
-run or its bench run fails, never on a rate. Its figures are in the
-specification (Release 2.0) and come from run rate_rows_placement.
+two empty rows, on the RTL of 3.1 and of 1.1 with the bench of each
+(``make r30-rate-rows`` runs them on the RTL of 3.0). The placements of the
+dots are those of the specification (Release 2.0). The probe
+``tb/rate_probe.sv`` instantiates the bench and prints each dot accepted at
+scoring, each cycle held for a row credit, the write-backs, the builder's
+loads, the dots taken at the store input, the macro of each dot that the store
+places, and the first beat of each row at dot_out. ``scripts/rate_rows.py``
+times the window from row 4 to row 28 at scoring and at dot_out. It fails when
+a frame cannot be run or its bench run fails, and when the macros that the
+store takes for a placement drawn against the rule of 2.3 and 3.1 are not
+those of the rule, never on a rate. Its figures are in the specification
+(Release 2.0) and come from run rate_rows_balance.
 
 Release 2.1
 -----------
@@ -518,6 +521,42 @@ The own checks of 3.0 are those of 2.1, read from the layout of 3.0:
        RTL and routed netlist, and second_claims on both
      - as for 2.0 and 2.2
 
+Releases 2.3 and 3.1
+--------------------
+
+Releases 2.3 and 3.1 are 2.2 and 3.0 with the store's macro balance
+(specification, Releases 2.3 and 3.1). Their RTL is that of 2.2 with
+``x8/store_balance.patch`` and VERSION 0x0D1D0203 or 0x0D1D0301, built by
+``make r23-source`` and ``make r31-source``. The patch also changes the bench
+and the model's cases, in three ways:
+
+* ``test=store`` ends with two frames whose dots all lie in the columns that
+  the store of 2.0 to 3.0 puts in macro 0 (``c[0] = r[1]``), at x = c x 1,024
+  + 64 to 959 and one disparity of 800 to 2,000 a row (12.4), with dot_in
+  valid in every cycle and dot_out_ready high: rows of 24 to 32 dots with rows
+  4 and 28 of one count, then 32-dot rows, which fill every such column. The
+  bench fails a frame whose window from the first beat of row 4 to the first
+  beat of row 28 at dot_out takes more than 2 cycles for each dot of rows 4 to
+  27. The store of 2.3 and 3.1 reads 1.986 on both frames; that of 3.0 reads
+  2.111 on the first, so the run fails there (``make r31-parity-case``), and
+  1.990 on the second.
+* A MEASURE word of a script may carry a rate limit, and a script may hold
+  several. The scripts of the other runs are unchanged.
+* The runs stay twelve, the most that sign-off takes, so the frames join
+  ``test=store`` rather than a run of their own.
+
+``make macro-balance`` searches every order of placements of one row under
+the rule of 2.3 and 3.1 and holds every row of 1 to 42 dots to at most
+(2n + 1) / 3 in one macro; ``make macro-balance-case`` sees it fail on the
+rule of 2.0 to 3.0. ``make r31-rate-rows-case`` sees the rate measurement fail
+on the RTL of 3.0, whose store takes other macros than the rule for the frames
+of the placement pairs last.
+
+The own checks of 2.3 are those of 2.1 and the claim rule of 2.2
+(``make r23-checks``, ``r23-claims`` and the targets of ``signoff-2.3``), read
+from the layout of 2.3, and those of 3.1 are those of 3.0, read from the
+layout of 3.1, each against its own digests.
+
 Known weaknesses
 ----------------
 
@@ -547,11 +586,21 @@ Known weaknesses
   write-backs), which the write-backs of a 32-dot row exceed when its dots
   and those of the rows that ingest writes meanwhile fall in one macro. What
   such frames cost is in the specification (Release 2.0).
-* The cycles lost by a frame depend on where its dots fall in the store, and
-  the specification gives them only as read from named placements, the
-  slowest of which puts every dot in one macro. No bound over every placement
-  is derived, so a frame may lose more than any figure given. With every dot
-  in one macro even rows of 24 to 32 dots miss one dot every 2 cycles.
+* The rule that 2.3 and 3.1 keep one dot every 2 cycles on rows of 24 to 32
+  dots whatever the placement rests on the balance bound, which is searched
+  over every order of one row's placements, and on the frames of the named
+  placements, the hardest of which fill about two thirds of every row into one
+  macro. It is not proved over every frame. The cycles lost beside light rows
+  are likewise read from named placements, not bounded.
+* The balance bound is searched on the rule as the specification gives it.
+  That the RTL's store follows the rule is held by the probe's check on the
+  frames of five placements and by the rate, not proved.
+* The parity frames of test=store are timed at dot_out, where the window ends
+  move by about 3 cycles for each dot that rows 4 and 28 differ by and egress
+  adds a few cycles either way. The seed of the frames was chosen from nine
+  that all failed on the store of 3.0 (2.011 to 2.111): on the store of 2.3 and
+  3.1 it reads 1.986, and two others read exactly 2.000, which the limit
+  passes. Releases 2.0 to 3.0 miss the rate on such frames.
 * No bench run checks the acknowledge bounds of the register port, a reg reset
   held for a single reg_clk cycle, reg_clk stopped between accesses, or the
   dot from which a rewritten window fence applies (interface, Register port,
