@@ -95,7 +95,7 @@ Findings:
   scoring, in all eight placements (750 frames), where the store of 3.0 lost up
   to 96 cycles on the one-macro frames. No frame of the run breaks the rule
   of the specification for such rows.
-* Pairs last, which fills two thirds of every row into one macro, costs a few
+* Pairs last, which fills about two thirds of every row into one macro, costs a few
   cycles more than the spread placement beside light rows (up to 61 against
   58 for a pair of 0 dots) and on the hold frames (112 and 61), but no row of
   its light-row frames or hold frames loses more than the spread or pitch
