@@ -75,6 +75,25 @@ dot_id_decoder-release_2_2,setup_slack_ns,0.632173
 dot_id_decoder-release_2_2,synth_cells,44703
 dot_id_decoder-release_2_2,timed_endpoints,64477
 dot_id_decoder-release_2_2,wire_length_um,4.34644e+06
+dot_id_decoder-release_2_3,bench_dot_latency_max,509
+dot_id_decoder-release_2_3,bench_dot_latency_min,157
+dot_id_decoder-release_2_3,bench_score_cycles_per_dot,1.985
+dot_id_decoder-release_2_3,bench_score_lanes,8
+dot_id_decoder-release_2_3,bench_score_latency,8
+dot_id_decoder-release_2_3,cell_area_um2,841993
+dot_id_decoder-release_2_3,core_area_um2,6.30734e+06
+dot_id_decoder-release_2_3,die_area_um2,6.36029e+06
+dot_id_decoder-release_2_3,excepted_endpoints,9592
+dot_id_decoder-release_2_3,exceptions,20
+dot_id_decoder-release_2_3,hold_slack_ns,0.10157
+dot_id_decoder-release_2_3,max_delays_ns,102.5
+dot_id_decoder-release_2_3,period_ns,12.5
+dot_id_decoder-release_2_3,power_mw,144.936
+dot_id_decoder-release_2_3,score_throughput,15.88
+dot_id_decoder-release_2_3,setup_slack_ns,0.453573
+dot_id_decoder-release_2_3,synth_cells,46987
+dot_id_decoder-release_2_3,timed_endpoints,65972
+dot_id_decoder-release_2_3,wire_length_um,5.505e+06
 dot_id_decoder-release_3_0,bench_dot_latency_max,500
 dot_id_decoder-release_3_0,bench_dot_latency_min,159
 dot_id_decoder-release_3_0,bench_score_cycles_per_dot,1.992
@@ -94,6 +113,25 @@ dot_id_decoder-release_3_0,setup_slack_ns,1.56363
 dot_id_decoder-release_3_0,synth_cells,44824
 dot_id_decoder-release_3_0,timed_endpoints,64419
 dot_id_decoder-release_3_0,wire_length_um,4.12008e+06
+dot_id_decoder-release_3_1,bench_dot_latency_max,509
+dot_id_decoder-release_3_1,bench_dot_latency_min,157
+dot_id_decoder-release_3_1,bench_score_cycles_per_dot,1.985
+dot_id_decoder-release_3_1,bench_score_lanes,8
+dot_id_decoder-release_3_1,bench_score_latency,8
+dot_id_decoder-release_3_1,cell_area_um2,791505
+dot_id_decoder-release_3_1,core_area_um2,5.07828e+06
+dot_id_decoder-release_3_1,die_area_um2,5.1258e+06
+dot_id_decoder-release_3_1,excepted_endpoints,9466
+dot_id_decoder-release_3_1,exceptions,20
+dot_id_decoder-release_3_1,hold_slack_ns,0.105692
+dot_id_decoder-release_3_1,max_delays_ns,102.5
+dot_id_decoder-release_3_1,period_ns,12.5
+dot_id_decoder-release_3_1,power_mw,141.152
+dot_id_decoder-release_3_1,score_throughput,15.88
+dot_id_decoder-release_3_1,setup_slack_ns,0.968424
+dot_id_decoder-release_3_1,synth_cells,46900
+dot_id_decoder-release_3_1,timed_endpoints,65714
+dot_id_decoder-release_3_1,wire_length_um,4.03785e+06
 dot_id_decoder-x8,bench_dot_latency_max,500
 dot_id_decoder-x8,bench_dot_latency_min,159
 dot_id_decoder-x8,bench_score_cycles_per_dot,1.992
