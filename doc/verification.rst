@@ -537,9 +537,10 @@ and the model's cases, in three ways:
   4 and 28 of one count, then 32-dot rows, which fill every such column. The
   bench fails a frame whose window from the first beat of row 4 to the first
   beat of row 28 at dot_out takes more than 2 cycles for each dot of rows 4 to
-  27. The store of 2.3 and 3.1 reads 1.986 on both frames; that of 3.0 reads
-  2.111 on the first, so the run fails there (``make r31-parity-case``), and
-  1.990 on the second.
+  27. The store of 2.3 and 3.1 reads 1.986 on both frames. The RTL of 3.1
+  with the store of 3.0 in its place reads 2.111 on the first, so the run
+  fails there and on nothing else (``make r31-parity-case``), and 1.990 on the
+  second.
 * A MEASURE word of a script may carry a rate limit, and a script may hold
   several. The scripts of the other runs are unchanged.
 * The runs stay twelve, the most that sign-off takes, so the frames join
@@ -600,7 +601,7 @@ Known weaknesses
   adds a few cycles either way. The seed of the frames was chosen from nine
   that all failed on the store of 3.0 (2.011 to 2.111): on the store of 2.3 and
   3.1 it reads 1.986, and two others read exactly 2.000, which the limit
-  passes. Releases 2.0 to 3.0 miss the rate on such frames.
+  passes.
 * No bench run checks the acknowledge bounds of the register port, a reg reset
   held for a single reg_clk cycle, reg_clk stopped between accesses, or the
   dot from which a rewritten window fence applies (interface, Register port,

@@ -10,18 +10,21 @@ R31 = R30_NAME=3.1 R30_DIR=$(BUILD)/r31 R30_RUN=r31 R30_TOML=signoff/$(DESIGN)_3
 r31-%:
 	$(MAKE) --no-print-directory r30-$* $(R31)
 
-# The store test of 3.1 must fail on the RTL of 3.0, whose store puts every dot of its first
-# parity frame in one macro. The bench and cases are those of 3.1.
+# The store test of 3.1 must fail on its RTL with the store of 3.0, which puts every dot of
+# its first parity frame in one macro.
 R31_CHECKS = $(BUILD)/checks/r31
+R31_SOURCE = $(BUILD)/r31/source
 .PHONY: r31-parity-case
 r31-parity-case: r30-source r31-source
 	mkdir -p $(R31_CHECKS)/parity_case
-	files=$$(cd $(R30_SOURCE) && for file in $$(tclsh $(CURDIR)/scripts/rtl_files.tcl); do echo $(R30_SOURCE)/$$file; done); \
+	files=$$(cd $(R31_SOURCE) && for file in $$(tclsh $(CURDIR)/scripts/rtl_files.tcl); do \
+	    if [ $$file = rtl/dot_store.sv ]; then echo $(R30_SOURCE)/$$file; else echo $(R31_SOURCE)/$$file; fi; done); \
 	    ! $(NETLIST_SIM) $(R31_CHECKS)/parity_case/bench.log $(CELL_MODELS) dot_id_decoder_tb $$files $(SRAM_MODEL) \
-	    tb/models/sky130_fd_sc_hd__sdlclkp_1.v $(BUILD)/r31/source/tb/dot_id_decoder_tb.sv \
-	    +test=store +cases=$(BUILD)/r31/source/tests/cases/ +period_ns=12.5
+	    tb/models/sky130_fd_sc_hd__sdlclkp_1.v $(R31_SOURCE)/tb/dot_id_decoder_tb.sv \
+	    +test=store +cases=$(R31_SOURCE)/tests/cases/ +period_ns=12.5
 	grep "^BENCH FAIL$$" $(R31_CHECKS)/parity_case/bench.log
 	grep "above 2.000 cycles a dot" $(R31_CHECKS)/parity_case/bench.log
+	! grep "^ERROR at" $(R31_CHECKS)/parity_case/bench.log | grep -v "above 2.000 cycles a dot"
 
 # The rate measurement must fail on the RTL of 3.0, whose store does not take the macros of the
 # balanced pair rule.
