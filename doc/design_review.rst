@@ -37,9 +37,7 @@ Findings
        sparse one, and in 2.3 and 3.1 two frames in the columns of one parity
        held to 2 cycles a dot at dot_out, which fail on the store of 3.0);
        ``test=workload`` (score_cycles_per_dot); ``make macro-balance``;
-       ``make r31-rate-rows`` (specification, Release 2.0). Releases 2.0 to
-       3.0 miss one dot every 2 cycles when every dot lies in the columns of
-       one parity
+       ``make r31-rate-rows`` (specification, Release 2.0)
    * - R2
      - Direct-mapped band loses dots. Two dots at x = 203 and 215 fall in one
        column and the second overwrites the first unseen; about a fifth of a

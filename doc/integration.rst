@@ -361,6 +361,73 @@ must take the figures above. Nothing else at the ports changes.
 
 .. include:: pins_3_0.rst
 
+Releases 2.3 and 3.1
+--------------------
+
+Releases 2.3 and 3.1 are 2.2 and 3.0 with a dot store that spreads every row
+over both of its macros, so that the eight-lane grade keeps one dot every 2
+cycles on rows of 24 to 32 dots whatever columns the dots fall in
+(specification, Releases 2.3 and 3.1). In 2.2 and 3.0 a frame whose dots all
+lie in columns of one parity loses up to 96 cycles over such rows. A dot takes
+the same cell, and dot_out gives the same beats in the same order, so a chip
+sees no change at the ports but VERSION and the timing of the new layouts.
+2.3 replaces 2.2 in the outline of 1.x and 3.1 replaces 3.0 in its smaller
+outline, each with the same pins, pin shapes and supply feed points
+(``make r23-pins``, ``make r31-pins`` and a comparison of the abstracts). The
+views are built by ``make r23-views`` and ``make r31-views``, read back by
+``make r23-handoff`` and ``make r31-handoff``, and committed in handoff/2.3
+and handoff/3.1. Figures come from the sign-offs of the release run (run
+record Releases 2.3 and 3.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 2.2
+     - 2.3
+     - 3.0
+     - 3.1
+   * - VERSION
+     - 0x0D1D0202
+     - 0x0D1D0203
+     - 0x0D1D0300
+     - 0x0D1D0301
+   * - Insertion delay L of core_clk, ss and ff; skew at ss
+     - 3.772 ns and 1.402 ns; 0.276 ns
+     - 4.819 ns and 1.733 ns; 0.352 ns
+     - 4.328 ns and 1.606 ns; 0.350 ns
+     - 4.033 ns and 1.475 ns; 0.295 ns
+   * - Insertion delay L of reg_clk, ss and ff
+     - 1.173 ns and 0.431 ns
+     - 1.345 ns and 0.502 ns
+     - 1.377 ns and 0.494 ns
+     - 1.062 ns and 0.393 ns
+   * - Port skew
+     - 0.105 ns
+     - 0.111 ns
+     - 0.159 ns
+     - 0.131 ns
+   * - Setup slack at ss, hold slack at ff
+     - +0.632 ns, +0.095 ns
+     - +0.454 ns, +0.102 ns
+     - +1.564 ns, +0.108 ns
+     - +0.968 ns, +0.106 ns
+   * - Power on the workload (estimate)
+     - 140.2 mW
+     - 144.9 mW
+     - 139.7 mW
+     - 141.2 mW
+
+A chip that takes 2.3 or 3.1 in place of 2.2 or 3.0 reads the new abstract
+and timing views, expects the new VERSION, and balances its tree to the
+insertion delays above. The clock arrives 1.047 ns later at ss inside 2.3
+than inside 2.2, within the port budgets of the specification (sign-off slack
+of 2.3), and 0.295 ns earlier inside 3.1 than inside 3.0. Both are laid out
+for metal-only changes as 2.1 and 3.0 were, with spare clusters, the eight
+revision tie cells and component and metal digests committed at release
+(``x8/release_2_3.digest``, ``.metal`` and those of 3.1); a later metal-only
+release of either starts from its released layout.
+
 Boot sequence
 -------------
 

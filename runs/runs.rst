@@ -534,6 +534,38 @@ SRAMs rest on their typical view and are estimates.
      - not run
      - not run
      - not run
+   * - r31_first
+     - 3.1 with the first RTL of the store's balance, stopped in the detailed route
+     - 0.831 (placed)
+     - 0
+     - 0.043 (placed)
+     - 4,220
+     - not routed
+     - not read
+   * - r23_r31_first_signoff
+     - 2.3 and 3.1 routed, development sign-off failed on slew
+     - not read (2.3), 0.969 (3.1)
+     - 0
+     - not read (2.3), 0.090 (3.1)
+     - 29 (2.3), 7 (3.1)
+     - not run (2.3), 0 (3.1)
+     - not read
+   * - r23_revision
+     - 2.3 with the revision cells set again after the global placement, routed, sign-off slack and electrical only (failed)
+     - 0.132
+     - 0
+     - 0.109
+     - 344
+     - not run
+     - not read
+   * - release_2_3_3_1
+     - releases 2.3 and 3.1, GDS, whole sign-off under --release, one invocation each
+     - 0.454 (2.3), 0.968 (3.1)
+     - 0
+     - 0.102 (2.3), 0.106 (3.1)
+     - 29 (2.3), 7 (3.1)
+     - 0 and 0
+     - 841,993 (2.3), 791,505 (3.1)
 
 The records are Placed timing (first_place to place_margin), Channel mouths
 (place_margin to mouths_both), Placement density (store_builder_rtl to
@@ -560,7 +592,9 @@ from one clean checkout in one invocation), Rate on rows of given counts
 Rate and the placement of the dots (rate_rows_placement, commit f3951aa, the
 same with more frames), and Rate with the store's macro balance
 (rate_rows_balance, commit 0f6f946, the same on the store of 3.1 with five
-more placements). The ECO runs do not route globally from scratch; their
+more placements), and Releases 2.3 and 3.1 (r31_first, the first layout of 3.1;
+r23_r31_first_signoff, before the repair on the routed extraction;
+r23_revision, a trial taken back; release_2_3_3_1, commit 973ae14). The ECO runs do not route globally from scratch; their
 overflow is that of the layout of 1.0 that they start from. In the runs that reached GDS without a
 sign-off, WNS and hold are the flow's own final report, and in the runs that
 stopped at global route they are the router's estimates there.

@@ -9,53 +9,46 @@ projector ID. It is one flat block, `dot_id_decoder`, on sky130hd at 80 MHz,
 with ten sky130_sram_1kbyte_1rw1r_32x256_8 macros: eight for the pattern table
 and two for the dot store.
 
-<img src="runs/release/routed.png" alt="routed layout of release 1.0" width="32%"> <img src="runs/release_2_1/routed.png" alt="routed layout of release 2.1" width="32%"> <img src="runs/release_3_0/routed.png" alt="routed layout of release 3.0" width="29%">
+<img src="runs/release/routed.png" alt="routed layout of release 1.0" width="32%"> <img src="runs/release_2_3_3_1/routed_23.png" alt="routed layout of release 2.3" width="32%"> <img src="runs/release_2_3_3_1/routed_31.png" alt="routed layout of release 3.1" width="29%">
 
 Routed layouts of release 1.0 (left, four lanes; 1.1 changes it by 146 cells),
-release 2.1 (middle, eight lanes with 73 spare clusters, in the same
-footprint) and release 3.0 (right, the eight-lane function of 2.2 in an
-outline 19% smaller, drawn to the same scale).
+release 2.3 (middle, eight lanes with 73 spare clusters, in the same
+footprint) and release 3.1 (right, the eight-lane grade in an outline 19%
+smaller, drawn to the same scale).
 
-**Status: releases 1.0, 1.1, 2.1, 2.2 and 3.0 signed off together, from one
-clean checkout in one invocation of `make signoff`; 2.0 signed off before
-them.** Release 3.0 is commit e0d1c36: the function of 2.2 laid out again in an
+**Status: releases 2.3 and 3.1 signed off under --release from clean
+checkouts of commit 973ae14, each by its own invocation (`make signoff-2.3`,
+`make signoff-3.1`), with every own check passing except the revision group
+check of 2.3 (below); 1.0 and 1.1 signed off at commit 1d546ce.** Releases
+2.3 and 3.1 are 2.2 and 3.0 with a dot store that spreads every row over both
+of its macros, so that the eight-lane grade keeps one dot every 2 cycles on
+rows of 24 to 32 dots whatever columns the dots fall in; 2.2 and 3.0 lose up
+to 96 cycles over such rows when every dot lies in columns of one parity
+(doc/plan.rst, Releases 2.3 and 3.1). A dot takes the same cell and dot_out
+gives the same beats, so nothing changes at the ports but VERSION, 0x0D1D0203
+and 0x0D1D0301. 2.3 is laid out again in the footprint and pins of 1.x by the
+flow of 2.1, 3.1 in the outline and pins of 3.0 by its flow, both with a
+repair of slew and timing on the extraction of the routed layout
+(runs/release_2_3_3_1.rst). They replace 2.2 and 3.0 (doc/integration.rst,
+Releases 2.3 and 3.1). `make signoff` signs off 1.0, 1.1, 2.3 and 3.1; the
+metal-only ECO of 2.2 (eco/release_2_2.mk and its scripts and digests) is no
+longer part of the build or CI and runs at commit a4bc438.
+
+Release 3.0 is commit e0d1c36, the function of 2.2 laid out again in an
 outline solved for 60% starting utilization, 2,863.96 by 1,789.76 um (19% less
 than 2.x), with the fuse bank's keep-out box of 1.x at its south-east corner
-and the pins of 1.0 on the same edges in the same order, for a chip that gives
-the decoder a smaller slot (doc/integration.rst, Release 3.0). VERSION reads
-0x0D1D0300. Its clock tree is later than that of 2.2 (L 4.328 against 3.772 ns
-at ss, skew 0.350 against 0.276 ns), which stays open
-(runs/clock_tree_3_0.rst). The trial floorplans that led to its outline are in
-runs/r30_trials.rst. From a clean checkout of 1d546ce (the design files of
-e0d1c36 with later records and documents) with an empty build/ and 8
-threads, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for 1.0,
-1.1, 2.1, 2.2 and 3.0 with every own check passing, two sign-offs at a time,
-in 3 h 32 min (runs/release_3_0.rst).
-
-Release 2.2 is commit 2eb915e: release 2.1 with the claim of a dot's second
-candidate held to CONF_MIN, so that no dot leaves labelled below CONF_MIN, and
-VERSION 0x0D1D0202 (doc/interface.rst, Releases). It is a metal-only ECO of the
-routed layout of 2.1: 43 of its spare cells wired up in metal and vias, the
-loads of two revision tie cells moved, and every cell, place and orientation of
-2.1 kept; the masks of mcon to met3 change, and li1, via3, met4, via4 and met5
-are those of 2.1 (runs/eco_2_2.rst). It replaces 2.1 for the eight-lane grade
-(doc/integration.rst, Release 2.2). Its RTL, model and bench cases are the
-patch eco/release_2_2.patch on the tree of 2.1, and the ECO scripts in eco/
-run on the layout of 2.1 rebuilt in the same checkout, which must first match
-the committed component and metal digests of 2.1. From a clean checkout of
-2eb915e with an empty build/ and 8 threads, `make signoff
-SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for 1.0, 1.1, 2.1 and 2.2 with every
-own check passing, two sign-offs at a time, in 81 minutes
-(runs/release_2_2.rst); the release run of 3.0 signed it off again with 3.0.
-
-Release 2.1 (commit 59d7cea) is the eight-lane grade of 2.0 laid out again for
-metal-only changes, with 73 spare clusters, VERSION 0x0D1D0201 from eight tie
-cells, and a corrected clock tree (runs/release_2_1.rst).
-
-Release 2.0 (commit d109944) is the eight-lane grade in the footprint and pins
-of 1.x, signed off by `make signoff-2.0` (runs/release_2_0.rst). Release 1.1 is
-commit 62a245c and release 1.0 is commit d5d2fc6; the later releases leave
-their RTL, flow, tests and committed views as they are.
+and the pins of 1.0 on the same edges in the same order (runs/release_3_0.rst,
+runs/r30_trials.rst). Release 2.2 is commit 2eb915e, release 2.1 with the
+claim of a dot's second candidate held to CONF_MIN, made as a metal-only ECO
+of the routed layout of 2.1 (runs/eco_2_2.rst, runs/release_2_2.rst). Release
+2.1 (commit 59d7cea) is the eight-lane grade of 2.0 laid out again for
+metal-only changes, with 73 spare clusters, VERSION from eight tie cells, and
+a corrected clock tree (runs/release_2_1.rst). Release 2.0 (commit d109944) is
+the eight-lane grade in the footprint and pins of 1.x (runs/release_2_0.rst).
+Release 1.1 is commit 62a245c and release 1.0 is commit d5d2fc6; the later
+releases leave their RTL, flow, tests and committed views as they are, and
+`make signoff-2.0`, `signoff-2.1` and `signoff-3.0` still build and sign off
+those three.
 
 Release 1.1 makes the six event counters hold at 0xFFFF until a write clears
 them, where 1.0 wraps, and reads VERSION as 0x0D1D0101 (doc/interface.rst,
@@ -63,47 +56,45 @@ Releases). It reaches the layout of 1.0 as a functional ECO: 66 cells copied in
 at seven roots, 80 repair buffers, 32 dead cells removed, no cell of 1.0 moved
 or resized, and 437 nets with new wires (runs/eco_1_1.rst). The views of the
 releases are in handoff/ (1.0), handoff/1.1, handoff/2.0, handoff/2.1,
-handoff/2.2 and handoff/3.0.
+handoff/2.2, handoff/3.0, handoff/2.3 and handoff/3.1.
 
 ## Targets and results
 
-Figures of 3.0 come from the release run of commit 1d546ce
-(runs/release_3_0.rst), whose design files are those of the release commit
-e0d1c36 and which gave the same figures for 1.0, 1.1, 2.1 and 2.2
-as the release run of commit 2eb915e (runs/release_2_2.rst). Figures of 1.0,
-1.1, 2.1 and 2.2 come from that run, which gave the same figures for 1.0, 1.1
-and 2.1 as their earlier release runs: 2.1 that of commit 59d7cea
-(runs/release_2_1.rst), those of 2.0 from the release run of commit d109944
-(runs/release_2_0.rst), those of 1.1 from the release run of commit 62a245c
-(runs/release_1_1.rst), and those of 1.0 from the release run of commit
-d5d2fc6 (runs/release.rst), unless another run is named. Figures that rest on the SRAMs' typical-only timing view are estimates.
+Figures of 2.3 and 3.1 come from their release runs of commit 973ae14
+(runs/release_2_3_3_1.rst), which gave the figures that their development
+sign-offs recorded. Figures of 1.0 and 1.1 come from the release run of commit
+1d546ce (runs/release_3_0.rst), which gave the same figures as their earlier
+release runs (runs/release.rst, runs/release_1_1.rst); their RTL, flow and
+tests are unchanged since. Figures of 2.0, 2.1, 2.2 and 3.0 are in their
+release records. Figures that rest on the SRAMs' typical-only timing view are
+estimates.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 2.2 | Release 3.0 | Run |
-| --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| core_clk | 80 MHz at ss_100C_1v60 | setup +1.634 ns, hold +0.051 ns | setup +1.637 ns, hold +0.050 ns | setup +1.302 ns, hold +0.097 ns | setup +1.543 ns, hold +0.095 ns | setup +0.632 ns (through the patch), hold +0.095 ns | setup +1.564 ns, hold +0.108 ns | sign-off slack |
-| Scan shift | 25 MHz | setup +17.547 ns | setup +17.547 ns | setup +16.944 ns | setup +17.368 ns | setup +17.368 ns | setup +16.053 ns | sign-off slack |
-| Setup and hold uncertainty | 375 ps and 50 ps | in the constraints | the same constraints | the same constraints | the same constraints | the same constraints | the same constraints | sign-off sdc |
-| Throughput | one dot every 16/lanes cycles; 2 cycles planned | 4 lanes, 4.000 cycles per dot, so 16.0 | the same | 8 lanes, 1.992 cycles per dot on mixed rows, so 15.9 (2.185 with the builder of 1.x) | as 2.0: 8 lanes, 1.992 cycles per dot, so 15.9 | as 2.0: 8 lanes, 1.992 cycles per dot, so 15.9 | as 2.0: 8 lanes, 1.992 cycles per dot, so 15.9 | bench test=workload, make x8-rate, x8-rate-case |
-| Scoring latency | top two within 9 cycles | 9 cycles on RTL and netlists | 9 cycles on RTL and netlists | 8 cycles on RTL and netlists | 8 cycles on RTL and netlists | 8 cycles on RTL and netlists | 8 cycles on RTL and netlists | bench test=workload, make check-latency |
-| Dot latency, dot_in to dot_out |  | 345 to 1217 cycles | 345 to 1217 cycles | 159 to 500 cycles (mixed-row workload) | 159 to 500 cycles (mixed-row workload) | 159 to 500 cycles (mixed-row workload) | 159 to 500 cycles (mixed-row workload) | bench test=workload, make check-latency |
-| Event counters |  | wrap at 16 bits | hold at 0xFFFF until cleared, shown past 65,536 events on RTL and routed netlist, proved on cfg_regs | as 1.1 (the same RTL of cfg_regs) | as 1.1 | as 1.1 | as 1.1 | make eco-saturation-*, make eco-prove |
-| Macros | ten 256x32, none of the withdrawn shape | ten | the same ten | the same ten, same names and places | the same ten, same names and places | the same ten, same names and places | the same ten, same names, columns and orientations; bank pairs 80 um apart | make check-withdrawn, check-floorplan |
-| Cells | about 38,000 (estimate) | 40,753 at synthesis, 58,056 placed | 40,791 at synthesis, 58,170 placed | 44,800 at synthesis (15,025 flip-flops), 64,159 placed | 44,526 at synthesis (15,025 flip-flops), 63,215 placed, 1,241 of them spare (2.8%) | 44,703 at synthesis; the 63,215 placed cells of 2.1, 43 of its spares used | 44,824 at synthesis, 64,614 placed, 884 of them spare (2.0%) | sign-off size, placement |
-| Outline | about 1.6:1 from 46% utilization; die at most 6,361,000 um2 | 3,190.10 by 1,993.76 um (6,360,294 um2); 42.2% of the core | the same outline; 42.2% | the same outline; 47.0% at the floorplan by the own check, 43.3% of the core | the same outline; 47.0% at the floorplan by the own check, 43.4% of the core | the outline and cells of 2.1; 43.4% of the core | 2,863.96 by 1,789.76 um (5,125,801 um2 by sign-off) from 60%; 60.0% at the floorplan by the own check, 53.5% of the core | make check-floorplan, r30-checks, sign-off goals, runs/r30_trials.rst |
-| Keep-out | south-east eighth, no cells or met1 to met4 | empty, fill included | empty (frozen placement, fill removal of 1.0, views' keep-out query) | empty (placed layout) | empty (placed layout, spare check) | empty (routed floorplan check, mask comparison) | the fuse bank's box of 1.x at the south-east corner, empty (floorplan check and its bad input with the smaller box) | make check-floorplan, make views, make r22-checks, r22-masks |
-| Pins | sides and order of 1.x | 199 pins | the same | the same 199 pins and shapes as 1.0 | the same 199 pins and shapes as 1.0 | the same 199 pins and shapes as 1.0 and 2.1 | the same 197 signal pins on the same edges in the order of 1.0, at new places | make x8-pins, r21-pins, r22-pins, r30-pins |
-| Layers | signals met1 to met4, grid met4 and met5 | no signal above met4 | no signal above met4 | no signal above met4 | no signal above met4 | no signal above met4; the patch on met1 to met3 | no signal above met4 | sign-off routing |
-| Port budgets | 5.0, 5.6 and 20 ns | met; port skew 0.092 ns | met; port skew 0.087 ns | met; port skew 0.111 ns | met; port skew 0.105 ns | met; port skew 0.105 ns | met; port skew 0.159 ns | sign-off slack, clocks |
-| Clock tree |  | skew 0.304 ns, L of core_clk 3.338 ns (ss), 1.236 ns (ff) | cells and sinks of 1.0; skew 0.291 ns, L 3.343 ns (ss), 1.237 ns (ff) | skew 0.529 ns, L 4.003 ns (ss), 1.488 ns (ff) | skew 0.277 ns, L of core_clk 3.772 ns (ss), 1.402 ns (ff); L at ss above 1.1, open | the tree of 2.1 unchanged (frozen clock_tree); skew 0.276 ns, L 3.772 ns (ss), 1.402 ns (ff); L at ss above 1.1, open | skew 0.350 ns, L of core_clk 4.328 ns (ss), 1.606 ns (ff); both above 2.2, open | sign-off clocks, integration notes, runs/clock_tree_2_1.rst, runs/clock_tree_3_0.rst |
-| Scan | full scan, one chain per domain | 8 core_clk chains and the reg_clk chain of 87 | the same | 8 core_clk chains of 1,867 or 1,868 and the reg_clk chain of 87 | as 2.0; 146 spare flip-flops outside the chains | as 2.1 | as 2.1; 104 spare flip-flops outside the chains | make check-scan, x8-checks, r21-checks, r22-checks |
-| Static IR drop | 3% per rail, shared with the chip grid | 0.52% (9.4 mV) (estimate) | 0.52% (9.4 mV) (estimate) | 0.54% (9.6 mV) (estimate) | 0.52% (9.4 mV) (estimate) | 0.52% (9.4 mV) (estimate) | 0.46% (8.3 mV) (estimate) | sign-off ir |
-| Power |  | 131.9 mW on the workload (estimate) | 131.9 mW (estimate) | 139.5 mW (estimate) | 140.2 mW (estimate) | 140.2 mW (estimate) | 139.7 mW (estimate) | sign-off power |
-| DRC, LVS | clean | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off drc, lvs |
-| Equivalence, routed netlist |  | proved equal to the RTL, scan_en at 0 | proved equal to the patched RTL, scan_en at 0 | proved equal to the eight-lane RTL, scan_en at 0 | proved equal to the RTL of 2.1, scan_en at 0, clock gate clones folded back | proved equal to the RTL of 2.2, scan_en at 0, clock gate clones folded back | proved equal to the RTL of 3.0, scan_en at 0, clock gate clones folded back | make equiv-routed, eco-equiv-routed, x8-checks, r21-checks, r22-checks |
-| ECO |  |  | 146 cells added, 32 removed, 0 resized or moved, 437 nets rerouted, against goals of 300, 250 and 1,500 |  | laid out for metal-only ECOs: 73 spare clusters within 250 um of every flip-flop, eight revision tie cells, layout digest | metal only: 0 cells added, removed, resized or moved, 72 nets rerouted (the 71 of the patch and the fill) against a ceiling of 72; 43 spare cells; masks of mcon to met3 changed, li1 and via3 to met5 equal to 2.1 | laid out for metal-only ECOs: 52 spare clusters, revision tie cells, component and metal digests | sign-off frozen, goals; make r21-checks, r21-digest, r22-checks, r22-masks, r22-layers; runs/eco_2_2.rst |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20; six mutants of the claim term, all killed | sign-off coverage, mutants |
-| Hand-off views | GDS, abstract, timing models, latency | 24 of 24 slack comparisons within 9 ps | the same 199 pins as 1.0; 24 of 24 within 9 ps; SPEF of each corner | the same 199 pins as 1.0; 24 of 24 within 6 ps; SPEF of each corner | the same 199 pins as 1.0; SPEF of each corner; read back | the same 199 pins as 1.0; SPEF of each corner; read back | 197 signal pins in the order of 1.0; SPEF of each corner; read back | make handoff, eco-handoff, x8-handoff, r21-handoff, r22-handoff |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 32 checks | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 32 checks, with [frozen] and the ECO goals | SIGNOFF PASS under --release, 31 checks | runs/release_1_1.rst, runs/release_2_0.rst, runs/release_2_1.rst, runs/release_2_2.rst, runs/release_3_0.rst |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 2.3 | Release 3.1 | Run |
+| --- | --- | --- | --- | --- | --- | --- |
+| core_clk | 80 MHz at ss_100C_1v60 | setup +1.634 ns, hold +0.051 ns | setup +1.637 ns, hold +0.050 ns | setup +0.454 ns, hold +0.102 ns | setup +0.968 ns, hold +0.106 ns | sign-off slack |
+| Scan shift | 25 MHz | setup +17.547 ns | setup +17.547 ns | setup +17.057 ns | setup +17.486 ns | sign-off slack |
+| Setup and hold uncertainty | 375 ps and 50 ps | in the constraints | the same constraints | the same constraints | the same constraints | sign-off sdc |
+| Throughput | one dot every 16/lanes cycles; 2 cycles planned | 4 lanes, 4.000 cycles per dot, so 16.0 | the same | 8 lanes, 1.985 cycles per dot on mixed rows, so 15.9; one dot every 2 cycles at scoring on every frame of 24 to 32 dots a row in eight placements of the dots (run rate_rows_balance) and at dot_out on the parity frames of test=store | as 2.3 | bench test=workload and test=store, make r23-rate, r31-rate, r31-rate-rows |
+| Scoring latency | top two within 9 cycles | 9 cycles on RTL and netlists | 9 cycles on RTL and netlists | 8 cycles on RTL and netlists | 8 cycles on RTL and netlists | bench test=workload, make check-latency |
+| Dot latency, dot_in to dot_out |  | 345 to 1217 cycles | 345 to 1217 cycles | 157 to 509 cycles (mixed-row workload) | 157 to 509 cycles (mixed-row workload) | bench test=workload, make check-latency |
+| Event counters |  | wrap at 16 bits | hold at 0xFFFF until cleared, shown past 65,536 events on RTL and routed netlist, proved on cfg_regs | as 1.1 | as 1.1 | make eco-saturation-*, make eco-prove |
+| Macros | ten 256x32, none of the withdrawn shape | ten | the same ten | the same ten, names and places of 2.1 | the same ten, names, columns and orientations of 3.0 | make check-withdrawn, check-floorplan |
+| Cells | about 38,000 (estimate) | 40,753 at synthesis, 58,056 placed | 40,791 at synthesis, 58,170 placed | 46,987 at synthesis (15,338 flip-flops), 72,500 placed, 1,241 of them spare (2.6%) | 46,900 at synthesis (15,338 flip-flops), 67,716 placed, with 52 spare clusters | sign-off size, placement |
+| Outline | about 1.6:1 from 46% utilization; die at most 6,361,000 um2 | 3,190.10 by 1,993.76 um (6,360,294 um2); 42.2% of the core | the same outline; 42.2% | the outline of 1.x; 47.5% at the floorplan by the own check, 44.5% of the core | the outline of 3.0; 53.9% of the core | make check-floorplan, r23-checks, r31-checks, sign-off goals |
+| Keep-out | south-east eighth, no cells or met1 to met4 | empty, fill included | empty (frozen placement, fill removal of 1.0, views' keep-out query) | empty (routed floorplan check) | the fuse bank's box of 1.x, empty (floorplan check) | make check-floorplan, r23-checks, r31-checks |
+| Pins | sides and order of 1.x | 199 pins | the same | the same 199 pins and shapes as 1.0 and 2.1 | the same 197 signal pins and shapes as 3.0, in the order of 1.0 | make r23-pins, r31-pins |
+| Layers | signals met1 to met4, grid met4 and met5 | no signal above met4 | no signal above met4 | no signal above met4 | no signal above met4 | sign-off routing |
+| Port budgets | 5.0, 5.6 and 20 ns | met; port skew 0.092 ns | met; port skew 0.087 ns | met; port skew 0.111 ns | met; port skew 0.131 ns | sign-off slack, clocks |
+| Clock tree |  | skew 0.304 ns, L of core_clk 3.338 ns (ss), 1.236 ns (ff) | cells and sinks of 1.0; skew 0.291 ns, L 3.343 ns (ss), 1.237 ns (ff) | skew 0.352 ns, L of core_clk 4.819 ns (ss), 1.733 ns (ff); both above 2.2, open | skew 0.295 ns, L of core_clk 4.033 ns (ss), 1.475 ns (ff); below 3.0, above 2.2, open | sign-off clocks, integration notes |
+| Scan | full scan, one chain per domain | 8 core_clk chains and the reg_clk chain of 87 | the same | as 2.1; 146 spare flip-flops outside the chains | as 3.0; spare flip-flops outside the chains | make check-scan, r23-checks, r31-checks |
+| Static IR drop | 3% per rail, shared with the chip grid | 0.52% (9.4 mV) (estimate) | 0.52% (9.4 mV) (estimate) | 0.56% (10.0 mV) (estimate) | 0.47% (8.5 mV) (estimate) | sign-off ir |
+| Power |  | 131.9 mW on the workload (estimate) | 131.9 mW (estimate) | 144.9 mW (estimate) | 141.2 mW (estimate) | sign-off power |
+| DRC, LVS | clean | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off drc, lvs |
+| Equivalence, routed netlist |  | proved equal to the RTL, scan_en at 0 | proved equal to the patched RTL, scan_en at 0 | proved equal to the RTL of 2.3, scan_en at 0, clock gate clones folded back | proved equal to the RTL of 3.1, scan_en at 0, clock gate clones folded back | make equiv-routed, eco-checks, r23-checks, r31-checks |
+| ECO |  |  | 146 cells added, 32 removed, 0 resized or moved, 437 nets rerouted, against goals of 300, 250 and 1,500 | laid out again for metal-only ECOs: 73 spare clusters within 250 um of every flip-flop, revision tie cells (387 um from their loads, open), component and metal digests | laid out again for metal-only ECOs: 52 spare clusters, revision tie cells, component and metal digests | sign-off frozen, goals; make eco-checks, r23-checks, r23-digest, r23-metal, r31-digest, r31-metal |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20; six mutants of the claim term, all killed | sign-off coverage, mutants |
+| Hand-off views | GDS, abstract, timing models, latency | 24 of 24 slack comparisons within 9 ps | the same 199 pins as 1.0; 24 of 24 within 9 ps; SPEF of each corner | the same 199 pins as 1.0; SPEF of each corner; read back | the same 199 pins as 3.0; SPEF of each corner; read back | make handoff, eco-handoff, r23-handoff, r31-handoff |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 32 checks | SIGNOFF PASS under --release | SIGNOFF PASS under --release | runs/release.rst, runs/release_1_1.rst, runs/release_2_3_3_1.rst |
 
 ## Closed and open
 
@@ -151,10 +142,15 @@ clusters by the rules of 2.1, revision 0x00, six mutants of the claim term all
 killed after a new second_claims case for the shadow CONF_MIN, the routed proof
 and own checks, the committed views, digests and pin table, the integration
 notes for a chip that takes 3.0 in place of 2.2, and the release run of all
-five releases in one invocation. For the rate of the eight-lane grade: the
-cycles lost on frames of given row counts with the dots spread, at a pitch or
-all in one store macro, timed at scoring and at dot_out on the RTL of 3.0 and
-of 1.1 (run rate_rows_placement of commit f3951aa, doc/plan.rst, Release 2.0).
+five releases in one invocation. For releases 2.3 and 3.1: the store's macro
+balance in the specification, RTL and the patch x8/store_balance.patch, the
+bound of (2n + 1) / 3 dots of a row in one macro searched over every order of
+placements with its bad input (`make macro-balance`), the parity frames of
+test=store that fail on the store of 3.0 (`make r31-parity-case`), the rate on
+3,531 frames in eight placements with the probe's check of the RTL's macros
+and its bad input (run rate_rows_balance of commit 0f6f946,
+`make r31-rate-rows-case`), the layouts of both with the repair on the routed
+extraction, their views, digests and records, and their release sign-offs.
 
 Open:
 
@@ -171,9 +167,9 @@ Open:
   of 3.0 has none (runs/r30_trials.rst);
 - the cases of 2.2 let the claim-term mutant that compares the shadow CONF_MIN
   survive; 3.0 adds the case that kills it, and 2.2 keeps its released cases;
-- `make signoff` takes 3 h 32 min on this machine: five sign-offs of about an
-  hour, two at a time, in three rounds, the last of which (3.0) runs alone for
-  27 minutes at 4 checks at a time (runs/release_3_0.rst);
+- `make signoff` took 3 h 32 min at commit 1d546ce with five sign-offs
+  (runs/release_3_0.rst); with the four of 1.0, 1.1, 2.3 and 3.1 it has not
+  been timed;
 - the dot ports of 3.0 are squeezed to the height of the middle channel, so
   their spacing differs from that of 1.0 while their order and edges are kept;
 - two trials that differ by 14 um of strip width ended 721 and 4,192 tracks
@@ -183,14 +179,31 @@ Open:
   to spare; on 12 more frames drawn under the same rules, 10 read 1.934 to
   1.995 cycles a dot and 2 read 2.014 and 2.037 (`make x8-rate-frames`), from
   rows that close late while the band is full;
-- the rate of the eight-lane grade follows the row counts and the placement of
-  the dots in the store: frames of 24 to 32 dots a row keep one dot every 2
-  cycles at scoring when their dots are spread but not when they fall in one
-  macro, and light rows beside full ones lose cycles to relaxation's row
-  credit, to the builder's loads and to rows that close late; the cycles lost
-  are given only as read from named placements, with no bound over every
-  placement (doc/plan.rst, Release 2.0); the workload of 2.0 leaves such
-  frames out;
+- the revision tie cells of 2.3 stand 387 um from the centre of their loads,
+  against the check's 100 um, so `make r23-checks` fails on check-revision,
+  because the flow of 2.1 places them before the read multiplexer of VERSION
+  moves; the fix of 3.0 (the cells set again at their loads after the global
+  placement), tried on 2.3, moved the placement so that the routed repair
+  ended with three pins over the slew limit (0.962 ns against 0.75) and setup
+  at +0.132 ns, and further repair rounds changed nothing, so it was taken
+  back (runs/release_2_3_3_1.rst);
+- 2.3 lays out worse than 2.1 in the same footprint: L of core_clk 4.819 ns at
+  ss against 3.772 ns, skew 0.352 ns against 0.276 ns, setup +0.454 ns against
+  +1.543 ns, 5.51 m of wire against 4.34 m and 72,500 placed cells against
+  63,215; the cause was not looked into;
+- the clock tree of 3.1 (L 4.033 ns, skew 0.295 ns at ss) is better than that
+  of 3.0 but above 2.2's 3.772 ns and 0.276 ns;
+- the rule that 2.3 and 3.1 keep one dot every 2 cycles on rows of 24 to 32
+  dots whatever the placement rests on the balance bound and on the frames of
+  eight placements, not on a proof over every frame; the cycles lost beside
+  light rows are read from named placements, not bounded (doc/plan.rst,
+  Release 2.0);
+- the parity frames of test=store are timed at dot_out, whose window ends move
+  with egress; their seed reads 1.986 on the store of 3.1, and two of the
+  nine seeds tried read exactly 2.000;
+- 1.0 and 1.1 were not signed off again at commit 973ae14, and `make
+  signoff` has not been run as one invocation of all four releases at that
+  commit; 2.3 and 3.1 were each signed off by their own target;
 - the port-1 lanes of 2.0 stand in the middle channel, not in the north and
   south channels as planned, because regions that held them there routed worse
   (runs/x8_trial_2.rst); their capture flip-flops stand at the pins;
@@ -246,19 +259,20 @@ Open:
   block keep more (runs/release.rst);
 - duplicates lists new repeats: the argument and file checks at the head of
   scripts/check_rate.sh, scripts/check_term_mutants.sh,
-  scripts/check_claim_rule.sh and scripts/check_claim_mutants.sh, and the
+  scripts/check_claim_rule.sh and scripts/check_claim_mutants.sh, the
   per-release targets of x8/release_3_0.mk (source, views, hand-off, digests),
-  which repeat those of 2.0 to 2.2 in shape;
+  which repeat those of 2.0 to 2.2 in shape, and the CI steps of 2.3 and 3.1 in
+  scripts/ci.sh;
 - the floorplan check (`make check-floorplan`) reads placed layouts only, so
   the keep-out of 1.1 rests on the frozen placement, the fill removal of the
   1.0 finish stage and the views' keep-out query.
 
 ## Use
 
-    make ci            # what CI runs: functional sign-off checks, the flow through placement, equivalence, early sign-off, floorplan checks, the bench, proof, full count and term mutants of release 1.1, the patch of release 2.0, the model, bench and flow through placement of release 2.1, and the model, bench and claim cases of release 2.2
+    make ci            # what CI runs: functional sign-off checks, the flow through placement, equivalence, early sign-off, floorplan checks, the bench, proof, full count and term mutants of release 1.1, the patch of release 2.0, and the model, bench, claim cases and flow through placement of releases 2.3 and 3.1 with the bad inputs of the store's checks
     make place         # synthesis, floorplan, placement in build/flow/base
     make cases         # regenerate the bench scripts from the reference model
-    make signoff       # releases 1.0, 1.1 then 3.0 beside 2.1 then 2.2: every stage to GDS, both ECOs, the views, the five sign-off runs and the own checks, two sign-offs at a time (outside CI)
+    make signoff       # releases 1.0 then 1.1 beside 2.3 then 3.1: every stage to GDS, the ECO of 1.1, the views, the four sign-off runs and the own checks, two sign-offs at a time (outside CI)
     make views         # abstract LEF, Liberty per corner and plain SDC per mode in build/handoff
     make handoff       # the views with GDS, netlist and SPEF in build/handoff, then make check-handoff
     make handoff-update  # copy the built LEF and Liberty into handoff/, where they are committed
@@ -299,28 +313,27 @@ Open:
     make r21-picture RECORD=NAME # release 2.1: spare clusters and routed layout pictures in runs/NAME
     make r21-metal     # release 2.1: the layout against the committed metal digest (r21-metal-case: one met4 segment moved, must fail)
     make r21-fold-case # the clock gate clone fold must refuse a clone with its enable moved
-    make r22-source    # release 2.2: the patches of 1.1, 2.0, 2.1 and 2.2 applied to a copy of the tree in build/r22/source
-    make r22-start     # release 2.2: the routed 2.1 against its component and metal digests (r22-start-case must fail)
-    make r22-eco       # release 2.2: the metal-only ECO on the routed 2.1, with the spare map compared to eco/release_2_2_spares.tsv
-    make r22-gds       # release 2.2: final report and stream of the patched layout (r22-views, r22-handoff, r22-handoff-update)
-    make r22-checks    # release 2.2: routed proof, scan, reset, latency, spare map, revision and floorplan, with their bad inputs
-    make r22-claims    # release 2.2: second_claims on its RTL and routed netlist (r22-claims-21: on those of 2.1, must fail)
-    make r22-masks     # release 2.2: the stream's masks against 2.1, li1 and via3 to met5 equal
-    make r22-layers    # release 2.2: shapes and nets changed against 2.1, layer by layer
-    make r22-judge     # release 2.2: the patch judged on its global routes (r22-taps: the tapped nets at sign-off)
-    make r22-signoff   # release 2.2: its sign-off, with [frozen] and the ECO goals
-    make signoff-2.2   # release 2.2: the ECO, views, sign-off and own checks, after signoff-2.1 in the lane of 2.x
     make r30-source    # release 3.0: the patches of 1.1, 2.0, 2.1, 2.2 and 3.0 applied to a copy of the tree in build/r30/source
     make r30-sources   # release 3.0: its RTL files in compile order
     make r30-place     # release 3.0: any target of the tree's make file, run inside the copy (r30-gds, r30-views, r30-outline, ...)
     make r30-checks    # release 3.0: routed proof, scan, reset, latency, floorplan, spares and revision, with their bad inputs
     make r30-claims    # release 3.0: second_claims on its RTL and routed netlist
-    make r30-rate-rows           # release 3.0 and 1.1: the rate at scoring and at dot_out on frames of given row counts and dot placements (specification, Release 2.0)
+    make r30-rate-rows           # release 3.0 and 1.1: the same measurement on the RTL of 3.0
     make r30-claim-mutants       # release 3.0: six mutants of the claim term, each must fail second_claims (-case: on 2.1, must fail)
     make r30-pins      # release 3.0: the abstract's pins on the edges and in the order of 1.0 (r30-pins-case must fail)
     make r30-digest    # release 3.0: components and metal against the committed digests (r30-metal, -case targets must fail)
     make r30-handoff   # release 3.0: views, GDS, netlist and SPEF of each corner, read back (r30-handoff-update, r30-pin-table)
-    make signoff-3.0   # release 3.0: its layout, views, sign-off and own checks, after 1.1 in the lane of 1.x
+    make signoff-3.0   # release 3.0: its layout, views, sign-off and own checks (outside make signoff)
+    make r23-source    # release 2.3: the patches of 2.2 and x8/store_balance.patch and x8/release_2_3.patch applied to a copy of the tree in build/r23/source
+    make r23-gds       # release 2.3: any target of 2.1 with the files of 2.3 (r23-place, r23-views, r23-checks, r23-handoff, r23-digest, ...)
+    make r23-claims    # release 2.3: second_claims on its RTL and routed netlist
+    make signoff-2.3   # release 2.3: its layout, views, sign-off and own checks, in the lane of 2.3 and 3.1
+    make r31-source    # release 3.1: the patches of 3.0 and x8/store_balance.patch and x8/release_3_1.patch applied to a copy of the tree in build/r31/source
+    make r31-gds       # release 3.1: any target of 3.0 with the files of 3.1 (r31-place, r31-views, r31-checks, r31-claims, r31-digest, ...)
+    make r31-rate-rows # release 3.1 and 1.1: the rate at scoring and at dot_out on frames of given row counts and dot placements (specification, Release 2.0; r31-rate-rows-case: on the RTL of 3.0, must fail)
+    make r31-parity-case         # the store test of 3.1 on its RTL with the store of 3.0, must fail on the rate of its parity frames alone
+    make macro-balance # the most dots of a row in one macro under the store's rule of 2.3 and 3.1 (macro-balance-case: the rule of 2.0 to 3.0, must fail)
+    make signoff-3.1   # release 3.1: its layout, views, sign-off and own checks, after 2.3 in its lane
 
 The test command is `make ci`. `build/` may be a link to a cache folder.
 
@@ -346,3 +359,5 @@ which also says which tool runs each step.
 - [runs/r30_trials.rst](runs/r30_trials.rst), [runs/clock_tree_3_0.rst](runs/clock_tree_3_0.rst) and [runs/release_3_0.rst](runs/release_3_0.rst): the trial floorplans, the clock tree and the release run of 3.0
 - [runs/rate_rows_3_0.rst](runs/rate_rows_3_0.rst): the rate of the eight-lane grade on rows of given counts
 - [runs/rate_rows_placement.rst](runs/rate_rows_placement.rst): the same with the placement of the dots as a variable
+- [runs/rate_rows_balance.rst](runs/rate_rows_balance.rst): the same on the store of 2.3 and 3.1
+- [runs/release_2_3_3_1.rst](runs/release_2_3_3_1.rst): the layouts and the release sign-offs of 2.3 and 3.1
