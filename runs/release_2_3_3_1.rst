@@ -171,6 +171,11 @@ wire, more cells placed, a later clock and less setup margin. Its netlist
 differs from 2.1's by the store and the claim rule of 2.2, which was never laid
 out in this footprint before. The cause was not looked into.
 
-Not run: ``make signoff`` as one invocation of all four releases at 973ae14,
-and the sign-offs of 1.0 and 1.1 at that commit, whose RTL, flow and tests are
-those of their release run at commit 1d546ce.
+Releases 1.0 and 1.1 were signed off again from a clean checkout of commit
+7d7a9f7, whose design files are those of 973ae14, by ``make signoff-1.x
+SIGNOFF_FLAGS=--release`` beside the two runs above (68 minutes, exit 0):
+SIGNOFF PASS for dot_id_decoder (31 checks) and dot_id_decoder-release_1_1
+(32 checks), the lock check passing there, and every own check of both
+passing with every bad input failing as it must. Their figures equal those of
+their earlier release runs (setup +1.634 and +1.637 ns, hold +0.051 and +0.050
+ns). Not run: ``make signoff`` as one invocation of all four releases.

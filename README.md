@@ -19,7 +19,9 @@ smaller, drawn to the same scale).
 **Status: releases 2.3 and 3.1 signed off under --release from clean
 checkouts of commit 973ae14, each by its own invocation (`make signoff-2.3`,
 `make signoff-3.1`), with every own check passing except the revision group
-check of 2.3 (below); 1.0 and 1.1 signed off at commit 1d546ce.** Releases
+check of 2.3 (below); 1.0 and 1.1 signed off again under --release from a
+clean checkout of commit 7d7a9f7 (`make signoff-1.x`), with every own check
+passing.** Releases
 2.3 and 3.1 are 2.2 and 3.0 with a dot store that spreads every row over both
 of its macros, so that the eight-lane grade keeps one dot every 2 cycles on
 rows of 24 to 32 dots whatever columns the dots fall in; 2.2 and 3.0 lose up
@@ -62,10 +64,10 @@ handoff/2.2, handoff/3.0, handoff/2.3 and handoff/3.1.
 
 Figures of 2.3 and 3.1 come from their release runs of commit 973ae14
 (runs/release_2_3_3_1.rst), which gave the figures that their development
-sign-offs recorded. Figures of 1.0 and 1.1 come from the release run of commit
-1d546ce (runs/release_3_0.rst), which gave the same figures as their earlier
-release runs (runs/release.rst, runs/release_1_1.rst); their RTL, flow and
-tests are unchanged since. Figures of 2.0, 2.1, 2.2 and 3.0 are in their
+sign-offs recorded. Figures of 1.0 and 1.1 come from the release run of
+`make signoff-1.x` at commit 7d7a9f7 (runs/release_2_3_3_1.rst), which gave
+the same figures as their earlier release runs (runs/release.rst,
+runs/release_1_1.rst, runs/release_3_0.rst). Figures of 2.0, 2.1, 2.2 and 3.0 are in their
 release records. Figures that rest on the SRAMs' typical-only timing view are
 estimates.
 
@@ -201,9 +203,11 @@ Open:
 - the parity frames of test=store are timed at dot_out, whose window ends move
   with egress; their seed reads 1.986 on the store of 3.1, and two of the
   nine seeds tried read exactly 2.000;
-- 1.0 and 1.1 were not signed off again at commit 973ae14, and `make
-  signoff` has not been run as one invocation of all four releases at that
-  commit; 2.3 and 3.1 were each signed off by their own target;
+- `make signoff` has not been run as one invocation of all four releases:
+  2.3 and 3.1 were signed off by their own targets at 973ae14 and 1.0 and 1.1
+  by `make signoff-1.x` at 7d7a9f7, whose design files are those of 973ae14,
+  in three invocations side by side; the lock check was not applicable in
+  the checkouts of 2.3 and 3.1 and passed in that of 1.x;
 - the port-1 lanes of 2.0 stand in the middle channel, not in the north and
   south channels as planned, because regions that held them there routed worse
   (runs/x8_trial_2.rst); their capture flip-flops stand at the pins;
