@@ -96,7 +96,7 @@ estimates.
 | ECO |  |  | 146 cells added, 32 removed, 0 resized or moved, 437 nets rerouted, against goals of 300, 250 and 1,500 | laid out again for metal-only ECOs: 73 spare clusters within 250 um of every flip-flop, revision tie cells (387 um from their loads, open), component and metal digests | laid out again for metal-only ECOs: 52 spare clusters, revision tie cells, component and metal digests | sign-off frozen, goals; make eco-checks, r23-checks, r23-digest, r23-metal, r31-digest, r31-metal |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20; six mutants of the claim term, all killed | sign-off coverage, mutants |
 | Hand-off views | GDS, abstract, timing models, latency | 24 of 24 slack comparisons within 9 ps | the same 199 pins as 1.0; 24 of 24 within 9 ps; SPEF of each corner | the same 199 pins as 1.0; SPEF of each corner; read back | the same 199 pins as 3.0; SPEF of each corner; read back | make handoff, eco-handoff, r23-handoff, r31-handoff |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 32 checks | SIGNOFF PASS under --release | SIGNOFF PASS under --release | runs/release.rst, runs/release_1_1.rst, runs/release_2_3_3_1.rst |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 32 checks | SIGNOFF PASS under --release, 30 checks, lock not applicable in its checkout | SIGNOFF PASS under --release, 30 checks, lock not applicable in its checkout | runs/release.rst, runs/release_1_1.rst, runs/release_2_3_3_1.rst |
 
 ## Closed and open
 
