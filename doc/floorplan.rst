@@ -445,3 +445,16 @@ and 8 in the south-west region, four in the strip above the keep-out, one in
 each of the eight gaps, and four in the west and east strips, 52 clusters and
 884 cells (2.0% of the synthesized cells), with every point of the
 standard-cell area within 245 um of a cluster's centre.
+
+Releases 2.3 and 3.1
+--------------------
+
+Release 2.3 keeps the floorplan, grid, pins and spare grid of 2.1, and 3.1
+those of 3.0. In 2.3 the metal revision cells are set once more on the routed
+layout, because the read multiplexer of VERSION moves in the placements after
+the first. After the detailed route each of the eight cells goes into the free
+stretch of row nearest the centre of its loads, with a site left free on both
+sides, no other cell moves, and only the eight tie nets are routed again
+(``flow/revision_routed.tcl`` of the 2.3 patch). The routed clock tree and the
+repair on the routed extraction follow as before. 3.1 sets the cells again
+ahead of legalisation, as 3.0 does.

@@ -1235,7 +1235,8 @@ so nothing else seen at the ports and registers changes.
      - the tree of 2.2 with ``x8/store_balance.patch`` and
        ``x8/release_2_3.patch`` (``make r23-source``)
      - laid out again in the outline and pins of 1.x by the flow of 2.1, with
-       spare clusters and the metal revision cells
+       spare clusters, and the metal revision cells set again beside their
+       loads on the routed layout
      - 0x0D1D0203
    * - 3.1
      - the tree of 3.0 with ``x8/store_balance.patch`` and
