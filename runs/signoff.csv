@@ -80,20 +80,20 @@ dot_id_decoder-release_2_3,bench_dot_latency_min,157
 dot_id_decoder-release_2_3,bench_score_cycles_per_dot,1.985
 dot_id_decoder-release_2_3,bench_score_lanes,8
 dot_id_decoder-release_2_3,bench_score_latency,8
-dot_id_decoder-release_2_3,cell_area_um2,841993
+dot_id_decoder-release_2_3,cell_area_um2,841779
 dot_id_decoder-release_2_3,core_area_um2,6.30734e+06
 dot_id_decoder-release_2_3,die_area_um2,6.36029e+06
 dot_id_decoder-release_2_3,excepted_endpoints,9592
 dot_id_decoder-release_2_3,exceptions,20
-dot_id_decoder-release_2_3,hold_slack_ns,0.10157
+dot_id_decoder-release_2_3,hold_slack_ns,0.100087
 dot_id_decoder-release_2_3,max_delays_ns,102.5
 dot_id_decoder-release_2_3,period_ns,12.5
-dot_id_decoder-release_2_3,power_mw,144.936
+dot_id_decoder-release_2_3,power_mw,144.783
 dot_id_decoder-release_2_3,score_throughput,15.88
-dot_id_decoder-release_2_3,setup_slack_ns,0.453573
+dot_id_decoder-release_2_3,setup_slack_ns,0.322389
 dot_id_decoder-release_2_3,synth_cells,46987
 dot_id_decoder-release_2_3,timed_endpoints,65972
-dot_id_decoder-release_2_3,wire_length_um,5.505e+06
+dot_id_decoder-release_2_3,wire_length_um,5.5031e+06
 dot_id_decoder-release_3_0,bench_dot_latency_max,500
 dot_id_decoder-release_3_0,bench_dot_latency_min,159
 dot_id_decoder-release_3_0,bench_score_cycles_per_dot,1.992
