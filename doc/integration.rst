@@ -376,8 +376,9 @@ outline, each with the same pins, pin shapes and supply feed points
 (``make r23-pins``, ``make r31-pins`` and a comparison of the abstracts). The
 views are built by ``make r23-views`` and ``make r31-views``, read back by
 ``make r23-handoff`` and ``make r31-handoff``, and committed in handoff/2.3
-and handoff/3.1. Figures come from the sign-offs of the release run (run
-record Releases 2.3 and 3.1).
+and handoff/3.1. Figures of 2.3 come from the sign-off of its layout with the
+revision cells beside their loads (run record Revision cells of 2.3), and
+those of 3.1 from its release run (run record Releases 2.3 and 3.1).
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +395,7 @@ record Releases 2.3 and 3.1).
      - 0x0D1D0301
    * - Insertion delay L of core_clk, ss and ff; skew at ss
      - 3.772 ns and 1.402 ns; 0.276 ns
-     - 4.819 ns and 1.733 ns; 0.352 ns
+     - 4.844 ns and 1.742 ns; 0.337 ns
      - 4.328 ns and 1.606 ns; 0.350 ns
      - 4.033 ns and 1.475 ns; 0.295 ns
    * - Insertion delay L of reg_clk, ss and ff
@@ -404,23 +405,23 @@ record Releases 2.3 and 3.1).
      - 1.062 ns and 0.393 ns
    * - Port skew
      - 0.105 ns
-     - 0.111 ns
+     - 0.120 ns
      - 0.159 ns
      - 0.131 ns
    * - Setup slack at ss, hold slack at ff
      - +0.632 ns, +0.095 ns
-     - +0.454 ns, +0.102 ns
+     - +0.322 ns, +0.100 ns
      - +1.564 ns, +0.108 ns
      - +0.968 ns, +0.106 ns
    * - Power on the workload (estimate)
      - 140.2 mW
-     - 144.9 mW
+     - 144.8 mW
      - 139.7 mW
      - 141.2 mW
 
 A chip that takes 2.3 or 3.1 in place of 2.2 or 3.0 reads the new abstract
 and timing views, expects the new VERSION, and balances its tree to the
-insertion delays above. The clock arrives 1.047 ns later at ss inside 2.3
+insertion delays above. The clock arrives 1.072 ns later at ss inside 2.3
 than inside 2.2, within the port budgets of the specification (sign-off slack
 of 2.3), and 0.295 ns earlier inside 3.1 than inside 3.0. Both are laid out
 for metal-only changes as 2.1 and 3.0 were, with spare clusters, the eight

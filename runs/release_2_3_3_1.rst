@@ -98,8 +98,9 @@ tried on 2.3: the cells then stood at (535.4, 1,047.2) um, but the placement
 moved with them, global route ended 344 tracks over on 321 edges, and the
 routed repair stopped after its first round with three pins over the slew
 limit (sign-off: 0.962 ns) and setup at +0.132 ns. Its further rounds for
-limits changed nothing, so the trial was taken back and 2.3 keeps the layout
-of the development sign-off, with the check failing (open).
+limits changed nothing, so the trial was taken back and 2.3 kept the layout
+of the development sign-off, with the check failing. Its layout now moves the
+cells on the routed layout instead (run record Revision cells of 2.3).
 
 2.3 against 2.2 and 3.1 against 3.0
 -----------------------------------

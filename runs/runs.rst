@@ -566,6 +566,22 @@ SRAMs rest on their typical view and are estimates.
      - 29 (2.3), 7 (3.1)
      - 0 and 0
      - 841,993 (2.3), 791,505 (3.1)
+   * - signoff_f9aa2ed
+     - releases 1.0, 1.1, 2.3 and 3.1, GDS, whole sign-off, one invocation (exit 2 on check-revision of 2.3)
+     - 1.634 (1.0), 1.637 (1.1), 0.454 (2.3), 0.968 (3.1)
+     - 0
+     - 0.051 (1.0), 0.050 (1.1), 0.102 (2.3), 0.106 (3.1)
+     - 0 (1.0 and 1.1), 29 (2.3), 7 (3.1)
+     - 0
+     - 695,765 (1.0), 696,495 (1.1), 841,993 (2.3), 791,505 (3.1)
+   * - revision_2_3
+     - 2.3 with the revision cells moved on the routed layout, GDS, whole sign-off
+     - 0.322
+     - 0
+     - 0.100
+     - 29
+     - 0
+     - 841,779
 
 The records are Placed timing (first_place to place_margin), Channel mouths
 (place_margin to mouths_both), Placement density (store_builder_rtl to
@@ -594,7 +610,9 @@ same with more frames), and Rate with the store's macro balance
 (rate_rows_balance, commit 0f6f946, the same on the store of 3.1 with five
 more placements), and Releases 2.3 and 3.1 (r31_first, the first layout of 3.1;
 r23_r31_first_signoff, before the repair on the routed extraction;
-r23_revision, a trial taken back; release_2_3_3_1, commit 973ae14). The ECO runs do not route globally from scratch; their
+r23_revision, a trial taken back; release_2_3_3_1, commit 973ae14), and
+Revision cells of 2.3 (signoff_f9aa2ed, ``make signoff`` in one invocation,
+and revision_2_3, the layout with the cells moved). The ECO runs do not route globally from scratch; their
 overflow is that of the layout of 1.0 that they start from. In the runs that reached GDS without a
 sign-off, WNS and hold are the flow's own final report, and in the runs that
 stopped at global route they are the router's estimates there.
