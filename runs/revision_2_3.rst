@@ -92,3 +92,14 @@ that follows the move came to other choices, which cost 0.132 ns of setup
 slack on the worst path and left the other figures within 2%. The abstract is
 unchanged, and the Liberty views, digests and record of 2.3 were written
 again. 3.1 is untouched.
+
+One invocation
+--------------
+
+``make signoff`` from a clean checkout of commit 6eb483d (8 threads, 2 h 35
+min) exited 0. Sign-off gave SIGNOFF PASS for dot_id_decoder (31 checks),
+dot_id_decoder-release_1_1 (32), and the 2.3 and 3.1 configurations (31
+each), every record check passing (21 of 21 for 2.3 and for 3.1). The layout
+of 2.3 equalled its new component and metal digests, its revision group stood
+1.9 um from its loads again, and every own check of the four releases passed
+with every bad input failing as it must. Not run: 2.3 under --release.

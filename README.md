@@ -9,19 +9,20 @@ projector ID. It is one flat block, `dot_id_decoder`, on sky130hd at 80 MHz,
 with ten sky130_sram_1kbyte_1rw1r_32x256_8 macros: eight for the pattern table
 and two for the dot store.
 
-<img src="runs/release/routed.png" alt="routed layout of release 1.0" width="32%"> <img src="runs/release_2_3_3_1/routed_23.png" alt="routed layout of release 2.3" width="32%"> <img src="runs/release_2_3_3_1/routed_31.png" alt="routed layout of release 3.1" width="29%">
+<img src="runs/release/routed.png" alt="routed layout of release 1.0" width="32%"> <img src="runs/revision_2_3/routed_23.png" alt="routed layout of release 2.3" width="32%"> <img src="runs/release_2_3_3_1/routed_31.png" alt="routed layout of release 3.1" width="29%">
 
 Routed layouts of release 1.0 (left, four lanes; 1.1 changes it by 146 cells),
 release 2.3 (middle, eight lanes with 73 spare clusters, in the same
 footprint) and release 3.1 (right, the eight-lane grade in an outline 19%
 smaller, drawn to the same scale).
 
-**Status: releases 2.3 and 3.1 signed off under --release from clean
-checkouts of commit 973ae14, each by its own invocation (`make signoff-2.3`,
-`make signoff-3.1`), with every own check passing except the revision group
-check of 2.3 (below); 1.0 and 1.1 signed off again under --release from a
-clean checkout of commit 7d7a9f7 (`make signoff-1.x`), with every own check
-passing.** Releases
+**Status: `make signoff` from a clean checkout of commit 6eb483d, one
+invocation of all four releases, gave SIGNOFF PASS for 1.0, 1.1, 2.3 and 3.1
+with every own check passing (exit 0, 2 h 35 min; run record Revision cells of
+2.3).** The layouts of 1.0, 1.1 and 3.1 in that run are those signed off
+under --release before (3.1 at commit 973ae14, 1.0 and 1.1 at 7d7a9f7); the
+layout of 2.3, whose revision cells now move beside their loads on the routed
+layout, has not had a run under --release. Releases
 2.3 and 3.1 are 2.2 and 3.0 with a dot store that spreads every row over both
 of its macros, so that the eight-lane grade keeps one dot every 2 cycles on
 rows of 24 to 32 dots whatever columns the dots fall in; 2.2 and 3.0 lose up
@@ -62,9 +63,12 @@ handoff/2.2, handoff/3.0, handoff/2.3 and handoff/3.1.
 
 ## Targets and results
 
-Figures of 2.3 and 3.1 come from their release runs of commit 973ae14
-(runs/release_2_3_3_1.rst), which gave the figures that their development
-sign-offs recorded. Figures of 1.0 and 1.1 come from the release run of
+Figures of 2.3 come from the sign-off of its layout with the revision cells
+beside their loads (`make signoff-2.3` with --record at commit e925ccf, whose
+views, digests and record are commit 6eb483d; runs/revision_2_3.rst), which
+`make signoff` at 6eb483d reproduced. Figures of 3.1 come from its release run
+of commit 973ae14 (runs/release_2_3_3_1.rst), which the same `make signoff`
+reproduced. Figures of 1.0 and 1.1 come from the release run of
 `make signoff-1.x` at commit 7d7a9f7 (runs/release_2_3_3_1.rst), which gave
 the same figures as their earlier release runs (runs/release.rst,
 runs/release_1_1.rst, runs/release_3_0.rst). Figures of 2.0, 2.1, 2.2 and 3.0 are in their
@@ -73,30 +77,30 @@ estimates.
 
 | Target | Specification | Release 1.0 | Release 1.1 | Release 2.3 | Release 3.1 | Run |
 | --- | --- | --- | --- | --- | --- | --- |
-| core_clk | 80 MHz at ss_100C_1v60 | setup +1.634 ns, hold +0.051 ns | setup +1.637 ns, hold +0.050 ns | setup +0.454 ns, hold +0.102 ns | setup +0.968 ns, hold +0.106 ns | sign-off slack |
-| Scan shift | 25 MHz | setup +17.547 ns | setup +17.547 ns | setup +17.057 ns | setup +17.486 ns | sign-off slack |
+| core_clk | 80 MHz at ss_100C_1v60 | setup +1.634 ns, hold +0.051 ns | setup +1.637 ns, hold +0.050 ns | setup +0.322 ns, hold +0.100 ns | setup +0.968 ns, hold +0.106 ns | sign-off slack |
+| Scan shift | 25 MHz | setup +17.547 ns | setup +17.547 ns | setup +17.023 ns | setup +17.486 ns | sign-off slack |
 | Setup and hold uncertainty | 375 ps and 50 ps | in the constraints | the same constraints | the same constraints | the same constraints | sign-off sdc |
 | Throughput | one dot every 16/lanes cycles; 2 cycles planned | 4 lanes, 4.000 cycles per dot, so 16.0 | the same | 8 lanes, 1.985 cycles per dot on mixed rows, so 15.9; one dot every 2 cycles at scoring on every frame of 24 to 32 dots a row in eight placements of the dots (run rate_rows_balance) and at dot_out on the parity frames of test=store | as 2.3 | bench test=workload and test=store, make r23-rate, r31-rate, r31-rate-rows |
 | Scoring latency | top two within 9 cycles | 9 cycles on RTL and netlists | 9 cycles on RTL and netlists | 8 cycles on RTL and netlists | 8 cycles on RTL and netlists | bench test=workload, make check-latency |
 | Dot latency, dot_in to dot_out |  | 345 to 1217 cycles | 345 to 1217 cycles | 157 to 509 cycles (mixed-row workload) | 157 to 509 cycles (mixed-row workload) | bench test=workload, make check-latency |
 | Event counters |  | wrap at 16 bits | hold at 0xFFFF until cleared, shown past 65,536 events on RTL and routed netlist, proved on cfg_regs | as 1.1 | as 1.1 | make eco-saturation-*, make eco-prove |
 | Macros | ten 256x32, none of the withdrawn shape | ten | the same ten | the same ten, names and places of 2.1 | the same ten, names, columns and orientations of 3.0 | make check-withdrawn, check-floorplan |
-| Cells | about 38,000 (estimate) | 40,753 at synthesis, 58,056 placed | 40,791 at synthesis, 58,170 placed | 46,987 at synthesis (15,338 flip-flops), 72,500 placed, 1,241 of them spare (2.6%) | 46,900 at synthesis (15,338 flip-flops), 67,716 placed, with 52 spare clusters | sign-off size, placement |
+| Cells | about 38,000 (estimate) | 40,753 at synthesis, 58,056 placed | 40,791 at synthesis, 58,170 placed | 46,987 at synthesis (15,338 flip-flops), 72,499 placed, 1,241 of them spare (2.6%) | 46,900 at synthesis (15,338 flip-flops), 67,716 placed, with 52 spare clusters | sign-off size, placement |
 | Outline | about 1.6:1 from 46% utilization; die at most 6,361,000 um2 | 3,190.10 by 1,993.76 um (6,360,294 um2); 42.2% of the core | the same outline; 42.2% | the outline of 1.x; 47.5% at the floorplan by the own check, 44.5% of the core | the outline of 3.0; 53.9% of the core | make check-floorplan, r23-checks, r31-checks, sign-off goals |
 | Keep-out | south-east eighth, no cells or met1 to met4 | empty, fill included | empty (frozen placement, fill removal of 1.0, views' keep-out query) | empty (routed floorplan check) | the fuse bank's box of 1.x, empty (floorplan check) | make check-floorplan, r23-checks, r31-checks |
 | Pins | sides and order of 1.x | 199 pins | the same | the same 199 pins and shapes as 1.0 and 2.1 | the same 197 signal pins and shapes as 3.0, in the order of 1.0 | make r23-pins, r31-pins |
 | Layers | signals met1 to met4, grid met4 and met5 | no signal above met4 | no signal above met4 | no signal above met4 | no signal above met4 | sign-off routing |
-| Port budgets | 5.0, 5.6 and 20 ns | met; port skew 0.092 ns | met; port skew 0.087 ns | met; port skew 0.111 ns | met; port skew 0.131 ns | sign-off slack, clocks |
-| Clock tree |  | skew 0.304 ns, L of core_clk 3.338 ns (ss), 1.236 ns (ff) | cells and sinks of 1.0; skew 0.291 ns, L 3.343 ns (ss), 1.237 ns (ff) | skew 0.352 ns, L of core_clk 4.819 ns (ss), 1.733 ns (ff); both above 2.2, open | skew 0.295 ns, L of core_clk 4.033 ns (ss), 1.475 ns (ff); below 3.0, above 2.2, open | sign-off clocks, integration notes |
+| Port budgets | 5.0, 5.6 and 20 ns | met; port skew 0.092 ns | met; port skew 0.087 ns | met; port skew 0.120 ns | met; port skew 0.131 ns | sign-off slack, clocks |
+| Clock tree |  | skew 0.304 ns, L of core_clk 3.338 ns (ss), 1.236 ns (ff) | cells and sinks of 1.0; skew 0.291 ns, L 3.343 ns (ss), 1.237 ns (ff) | skew 0.337 ns, L of core_clk 4.844 ns (ss), 1.742 ns (ff); both above 2.2, open | skew 0.295 ns, L of core_clk 4.033 ns (ss), 1.475 ns (ff); below 3.0, above 2.2, open | sign-off clocks, integration notes |
 | Scan | full scan, one chain per domain | 8 core_clk chains and the reg_clk chain of 87 | the same | as 2.1; 146 spare flip-flops outside the chains | as 3.0; spare flip-flops outside the chains | make check-scan, r23-checks, r31-checks |
-| Static IR drop | 3% per rail, shared with the chip grid | 0.52% (9.4 mV) (estimate) | 0.52% (9.4 mV) (estimate) | 0.56% (10.0 mV) (estimate) | 0.47% (8.5 mV) (estimate) | sign-off ir |
-| Power |  | 131.9 mW on the workload (estimate) | 131.9 mW (estimate) | 144.9 mW (estimate) | 141.2 mW (estimate) | sign-off power |
+| Static IR drop | 3% per rail, shared with the chip grid | 0.52% (9.4 mV) (estimate) | 0.52% (9.4 mV) (estimate) | 0.55% (10.0 mV) (estimate) | 0.47% (8.5 mV) (estimate) | sign-off ir |
+| Power |  | 131.9 mW on the workload (estimate) | 131.9 mW (estimate) | 144.8 mW (estimate) | 141.2 mW (estimate) | sign-off power |
 | DRC, LVS | clean | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off drc, lvs |
 | Equivalence, routed netlist |  | proved equal to the RTL, scan_en at 0 | proved equal to the patched RTL, scan_en at 0 | proved equal to the RTL of 2.3, scan_en at 0, clock gate clones folded back | proved equal to the RTL of 3.1, scan_en at 0, clock gate clones folded back | make equiv-routed, eco-checks, r23-checks, r31-checks |
-| ECO |  |  | 146 cells added, 32 removed, 0 resized or moved, 437 nets rerouted, against goals of 300, 250 and 1,500 | laid out again for metal-only ECOs: 73 spare clusters within 250 um of every flip-flop, revision tie cells (387 um from their loads, open), component and metal digests | laid out again for metal-only ECOs: 52 spare clusters, revision tie cells, component and metal digests | sign-off frozen, goals; make eco-checks, r23-checks, r23-digest, r23-metal, r31-digest, r31-metal |
+| ECO |  |  | 146 cells added, 32 removed, 0 resized or moved, 437 nets rerouted, against goals of 300, 250 and 1,500 | laid out again for metal-only ECOs: 73 spare clusters within 250 um of every flip-flop, revision tie cells 1.9 um from their loads, component and metal digests | laid out again for metal-only ECOs: 52 spare clusters, revision tie cells, component and metal digests | sign-off frozen, goals; make eco-checks, r23-checks, r23-digest, r23-metal, r31-digest, r31-metal |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 19 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20 | 99.8%, 99.6%; 29 of 30, 18 of 20; six mutants of the claim term, all killed | sign-off coverage, mutants |
 | Hand-off views | GDS, abstract, timing models, latency | 24 of 24 slack comparisons within 9 ps | the same 199 pins as 1.0; 24 of 24 within 9 ps; SPEF of each corner | the same 199 pins as 1.0; SPEF of each corner; read back | the same 199 pins as 3.0; SPEF of each corner; read back | make handoff, eco-handoff, r23-handoff, r31-handoff |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 32 checks | SIGNOFF PASS under --release, 30 checks, lock not applicable in its checkout | SIGNOFF PASS under --release, 30 checks, lock not applicable in its checkout | runs/release.rst, runs/release_1_1.rst, runs/release_2_3_3_1.rst |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS under --release, 31 checks | SIGNOFF PASS under --release, 32 checks | SIGNOFF PASS, 31 checks, in `make signoff` at 6eb483d; not yet run under --release | SIGNOFF PASS under --release, 30 checks, lock not applicable in its checkout; 31 in `make signoff` at 6eb483d | runs/release.rst, runs/release_1_1.rst, runs/release_2_3_3_1.rst, runs/revision_2_3.rst |
 
 ## Closed and open
 
@@ -152,7 +156,9 @@ test=store that fail on the store of 3.0 (`make r31-parity-case`), the rate on
 3,531 frames in eight placements with the probe's check of the RTL's macros
 and its bad input (run rate_rows_balance of commit 0f6f946,
 `make r31-rate-rows-case`), the layouts of both with the repair on the routed
-extraction, their views, digests and records, and their release sign-offs.
+extraction, their views, digests and records, their release sign-offs, and
+for 2.3 the revision cells moved beside their loads on the routed layout, with
+`make signoff` passing in one invocation of all four releases.
 
 Open:
 
@@ -169,9 +175,6 @@ Open:
   of 3.0 has none (runs/r30_trials.rst);
 - the cases of 2.2 let the claim-term mutant that compares the shadow CONF_MIN
   survive; 3.0 adds the case that kills it, and 2.2 keeps its released cases;
-- `make signoff` took 3 h 32 min at commit 1d546ce with five sign-offs
-  (runs/release_3_0.rst); with the four of 1.0, 1.1, 2.3 and 3.1 it has not
-  been timed;
 - the dot ports of 3.0 are squeezed to the height of the middle channel, so
   their spacing differs from that of 1.0 while their order and edges are kept;
 - two trials that differ by 14 um of strip width ended 721 and 4,192 tracks
@@ -181,17 +184,9 @@ Open:
   to spare; on 12 more frames drawn under the same rules, 10 read 1.934 to
   1.995 cycles a dot and 2 read 2.014 and 2.037 (`make x8-rate-frames`), from
   rows that close late while the band is full;
-- the revision tie cells of 2.3 stand 387 um from the centre of their loads,
-  against the check's 100 um, so `make r23-checks` fails on check-revision,
-  because the flow of 2.1 places them before the read multiplexer of VERSION
-  moves; the fix of 3.0 (the cells set again at their loads after the global
-  placement), tried on 2.3, moved the placement so that the routed repair
-  ended with three pins over the slew limit (0.962 ns against 0.75) and setup
-  at +0.132 ns, and further repair rounds changed nothing, so it was taken
-  back (runs/release_2_3_3_1.rst);
-- 2.3 lays out worse than 2.1 in the same footprint: L of core_clk 4.819 ns at
-  ss against 3.772 ns, skew 0.352 ns against 0.276 ns, setup +0.454 ns against
-  +1.543 ns, 5.51 m of wire against 4.34 m and 72,500 placed cells against
+- 2.3 lays out worse than 2.1 in the same footprint: L of core_clk 4.844 ns at
+  ss against 3.772 ns, skew 0.337 ns against 0.276 ns, setup +0.322 ns against
+  +1.543 ns, 5.50 m of wire against 4.34 m and 72,499 placed cells against
   63,215; the cause was not looked into;
 - the clock tree of 3.1 (L 4.033 ns, skew 0.295 ns at ss) is better than that
   of 3.0 but above 2.2's 3.772 ns and 0.276 ns;
@@ -203,11 +198,9 @@ Open:
 - the parity frames of test=store are timed at dot_out, whose window ends move
   with egress; their seed reads 1.986 on the store of 3.1, and two of the
   nine seeds tried read exactly 2.000;
-- `make signoff` has not been run as one invocation of all four releases:
-  2.3 and 3.1 were signed off by their own targets at 973ae14 and 1.0 and 1.1
-  by `make signoff-1.x` at 7d7a9f7, whose design files are those of 973ae14,
-  in three invocations side by side; the lock check was not applicable in
-  the checkouts of 2.3 and 3.1 and passed in that of 1.x;
+- the layout of 2.3 with its revision cells beside their loads has been
+  signed off by `make signoff` and by its own target with --record, not under
+  --release;
 - the port-1 lanes of 2.0 stand in the middle channel, not in the north and
   south channels as planned, because regions that held them there routed worse
   (runs/x8_trial_2.rst); their capture flip-flops stand at the pins;
